@@ -29,7 +29,8 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous assertion. Must be held low for at least 50 ns.
 
-Both resets are asserted asynchronously and released synchronously inside the block. A port never accepts a
+Both resets are asserted asynchronously and released synchronously inside the block. Both clocks must run while
+either reset is held, because the registers behind the synchronizers are reset synchronously. A port never accepts a
 transfer while the logic behind it is in reset: ``alloc_ready`` and ``drain_valid`` are low while the core is in
 reset, completions are dropped, and ``apb_pready`` is low while the APB interface is in reset.
 
@@ -84,13 +85,15 @@ Otherwise it is refused and counted in ``ALLOC_REFUSED``. The rule keeps F >= U 
 its tenant's reserve always finds a tag, and a tenant that stalls at its cap never blocks the port for the others.
 
 The counts used for a decision include every request granted before it. A slot is returned to the counts when it
-is released towards the drain port, and a tag when its last beat is released. Both happen inside the block up to
-about 10 cycles before the beat appears at ``drain_valid``, and the counts see a release at most 3 cycles after it
-happens. A refused request may therefore be granted if it is sent again a few cycles later.
+is released towards the drain port, and a tag when its last beat is released. Both happen inside the block at least
+6 cycles before the beat appears at ``drain_valid``, and any number of cycles before it while ``drain_ready`` is low.
+The counts see a release at most 3 cycles after it happens. A refused request may therefore be granted if it is
+sent again a few cycles later.
 
 ``alloc_room[T]`` is registered and is computed with the same rule for a four-beat request, counting every request
 already taken, including one whose answer is still on its way. A value that the DMA engine registers is a cycle or
-two old, so a second request for the same tenant close behind the first can still be refused.
+two old, so a second request for the same tenant close behind the first can still be refused. ``alloc_room`` is
+zero while the core is in reset and during the quiet period.
 
 Completion port
 ---------------
@@ -164,9 +167,10 @@ Drain port
      - out
      - An uncorrectable error was found in the beat. Its data is not to be used.
 
-Beats of one tenant leave in allocation order, beat 0 of each request first. Beats of different tenants are
-interleaved in round-robin order among the tenants whose next beat has arrived. A tenant whose next beat has not
-arrived waits and does not hold up the others.
+Beats of one tenant leave in allocation order, beat 0 of each request first. The order between tenants is free.
+The arbiter takes tenants in round robin, but skips a ready tenant in a cycle in which its data slice or its link
+memory is busy, so no tenant waits for ever. A tenant whose next beat has not arrived waits and does not hold up
+the others.
 
 The drain runs at one beat per cycle while ``drain_ready`` stays high and there are ready beats. It loses no beat
 when ``drain_ready`` falls, and takes up again at full rate when it rises. The rate of one written and one released
@@ -377,22 +381,24 @@ Requests that meet on one resource
 
    * - Case
      - Outcome
-   * - A completion for a tag in the same cycle as that tag is granted
-     - The completion sees the tag as free and is dropped.
+   * - A completion for a tag that arrives before the ``alloc_rsp_valid`` that grants the tag
+     - It may see the tag as free and be dropped. From the cycle after ``alloc_rsp_valid`` on, the tag is live.
    * - Two beats with the same tag and offset
      - The first is accepted, later ones are dropped as duplicates, however close together.
    * - A completion and a drain read of the same data slice in one cycle
      - The read goes first, and the write waits in the slice's staging queue. No order or data changes.
    * - Completions to one slice in several cycles while the drain keeps reading it
      - The drain skips that slice only in a cycle in which the staging queue is full and another write arrives.
+       It also skips a tenant whose next link fetch needs a link memory that is busy with a forced write.
    * - A tag or slot freed and requested in the same cycle
      - Either order. A freed tag or slot may be granted from the next cycle on.
    * - A counter event and a write that clears the counter in the same cycle
      - The event is counted after the clear.
    * - A reserve write and a grant in the same cycle
      - The grant uses the old reserve, and the write is checked against the counts after the grant.
-   * - An ``ECC_INJECT`` write and an accepted beat in the same cycle
-     - The beat is stored without the flip, and the flip goes to the next accepted beat.
+   * - An ``ECC_INJECT`` write and an accepted beat in the same core cycle
+     - The write reaches the core through the clock-crossing handshake and takes effect in one core cycle. A beat
+       accepted in that cycle is stored without the flip, and the flip goes to the next accepted beat.
    * - A core reset during an APB access to a core register
      - The access ends with ``apb_pslverr``. A write may or may not have taken effect before the reset.
 
@@ -419,9 +425,9 @@ Scan and test
      - out
      - Chain outputs.
 
-Scan shift runs at 100 MHz on ``clk`` and ``pclk``. No chain mixes the two clocks. Chains built from the kit's scan
-flops invert data at every stage, so the pattern seen at ``scan_out`` is the shifted pattern inverted at each
-inverting stage.
+Scan shift runs at 100 MHz on ``clk`` and ``pclk``. No chain mixes the two clocks. The kit's scan flops have an
+inverting output, so data is inverted once per flop, and a chain with an odd number of flops shows the shifted
+pattern inverted at ``scan_out``.
 
 Timing at the ports
 -------------------
@@ -455,3 +461,7 @@ Timing at the ports
      - 40% of the shift period
 
 Delays count from the mean clock arrival at the block's registers. Every output comes straight from a register.
+
+In the change-order revision the drain pins move to the east half of the south edge, the completion input delay
+rises to 590 ps and the drain output delay to 555 ps. The completion inputs already go straight into port registers
+and the drain outputs come straight from port registers, so the logic is the same in both revisions.

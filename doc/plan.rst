@@ -1,0 +1,855 @@
+Tinsnips-ROB plan
+=================
+
+Tinsnips-ROB is the read-completion reorder buffer of a 400G SmartNIC. The DMA engine allocates a tag and one to
+four 64-byte slots before it issues a host read. PCIe completions come back out of order and are written into
+their slots as they arrive, and the drain port hands each tenant's slots to the transmit engine in the order they
+were allocated. There are 16 tenants, 256 tags and 1024 slots. The block runs at 900 MHz (1111 ps) in ASAP7. It is
+built as a top level, ``tinsnips_rob``, around four copies of a hardened data slice, ``rob_slice``, with 26 SRAMs
+and about 110,000 placed cells planned.
+
+What is seen at the ports and registers is defined in *Tinsnips-ROB interface specification*. This document is
+the specification of the implementation, with its floorplan and clocking.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Corners
+     - Setup at SS, 0.63 V, 100 C. Hold at SS and FF. 5% OCV on cells and nets.
+   * - Clocks
+     - ``clk`` 1111 ps, ``pclk`` 10 ns asynchronous, both 10 ns in scan shift. Uncertainty 33 ps setup, 8 ps hold.
+   * - Throughput
+     - One beat written and one released per cycle (460 Gb/s) when they fall in different slices.
+   * - Latency
+     - 7 cycles from the write of a head beat to ``drain_valid``, 13 from pin to pin.
+   * - Outline
+     - 2:1 rectangle, long axis east-west. Slice utilization 52%. Channels between slices at most 12 um.
+   * - Keep-out
+     - 30 x 30 um at the south-west corner, no cells and no M1 to M7 routing.
+   * - Layers
+     - Slice M1 to M6, top M1 to M7.
+   * - Static IR drop
+     - 3% per rail in all, 1% inside a slice and 2% at the top.
+   * - Threshold voltage
+     - SLVT at most 32% of cells.
+
+
+Slots, tags and order
+---------------------
+
+A slot holds one beat. Its 10-bit number gives the slice in bits 1:0 and the index inside the slice in bits 9:2.
+A request of n beats takes one tag and n slots, and beat b of the request goes to the slot that the allocator
+wrote into the tag's table entry for b.
+
+Every tenant walks the slices. The allocator remembers, for each tenant, the slice that follows its last slot, and
+gives beat b of the next request a slot in slice (s + b) mod 4. For example, if tenant 7's last slot was in slice
+2, its next 3-beat request gets slots in slices 3, 0 and 1, and the request after that starts in slice 2. Three
+things follow, and the design leans on all of them:
+
+* A request never holds two slots in one slice, so a slice holds at most one live slot per live tag. A slice's
+  256 slots are therefore never all taken while a tag is free, and slot allocation never waits.
+* Consecutive slots of one tenant are in consecutive slices, so the slot two places after slot X is always in
+  slice (X + 2) mod 4. Link entries use this.
+* The link writes of one allocation fall in four different link memories.
+
+Each tenant's slots form an order list in allocation order. In every cycle the drain releases the head slot of
+one tenant, and the last beat of a request also frees its tag.
+
+Reserves counted against tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reserves and caps are set in slots, but short requests run out of tags long before slots, so the reserve must
+also hold for tags. A tenant below its reserve may need one tag for each reserved slot it doesn't hold, and each
+tag it holds covers at least one slot. We therefore count a tenant's unused reserve as max(0, R - G), where R is
+its reserve and G the tags it holds, and the allocator keeps the free tags F at least equal to U, the sum of the
+unused reserves. The grant rule that does this is given in *Tinsnips-ROB interface specification*, Allocation
+port.
+
+A request within its reserve (S + n at most R, with S the slots held) always finds a tag. Since every tag covers a
+slot, G is at most S, which is below R, so the tenant adds at least one to U, and F is at least U. A grant within
+the reserve lowers F and U by one each, and freeing a tag of a tenant at or below its reserve raises both by one,
+so draining can never break the rule.
+
+An example with tenant A (reserve 4) and tenant B (reserve 0), both with the default cap of 1024 and every other
+reserve 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+     - F after
+     - U after
+     - Result
+   * - 0
+     - After reset, A holds nothing
+     - 256
+     - 4
+     -
+   * - 1
+     - B sends one-beat requests
+     - 4
+     - 4
+     - 252 are granted. The next would leave F - 1 = 3 below U = 4 and is refused.
+   * - 2
+     - A asks for 4 beats (S + n = 4, within the reserve)
+     - 3
+     - 3
+     - Granted. A holds 4 slots and 1 tag.
+   * - 3
+     - B asks again
+     - 3
+     - 3
+     - Refused, because F - 1 = 2 is below U = 3.
+   * - 4
+     - A's 4 beats drain and its tag is freed
+     - 4
+     - 4
+     -
+   * - 5
+     - A sends four one-beat requests
+     - 0
+     - 0
+     - All four are within the reserve and each finds a tag.
+
+Counting the unused reserve in slots instead would set U to 0 at step 2, let B take the last 3 tags, and leave
+A's second one-beat request after step 4 waiting on B's host (*Design review of the architecture plan*, R1).
+
+A write that raises a reserve is refused unless the free tags also cover the rise at that moment, and the sum of
+reserves must stay at most 256.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Where
+     - What it holds
+   * - ``rob_comp_in``
+     - west column
+     - Completion port registers, received flags (256 tags x 4 beats), tag lookup, live, range and duplicate checks,
+       the resolved and carry registers, and the write bus to the slices.
+   * - ``rob_tag_table``
+     - west column
+     - Two ``fakeregfile_128x64`` behind ``rob_regfile_128x64``.
+   * - ``rob_alloc``
+     - north band, west
+     - Reserves, caps, slots and tags held per tenant, free-tag count and unused-reserve sum, tag free bitmap with
+       the next free tag ready, the four free-slot bitmaps with a free index ready for each, tag table writes, and
+       the allocation port registers.
+   * - ``rob_apb_regs``
+     - north band, centre
+     - APB slave, ``ID``, ``CONTROL``, ``QUIET_LENGTH``, ``STATUS`` and the quiet counter in ``pclk``, the handshake
+       to ``clk``, and on the core side the event counters, ``ECC_INJECT`` and the quiet flag.
+   * - ``rob_link``
+     - north-east corner
+     - The four link memories and their write queues, and each tenant's head registers H, N1, N2, tail registers
+       T, T1 and list length L.
+   * - ``rob_drain_arb``
+     - north-east corner
+     - Slot-ready flags (1024), round-robin pointer, staging shadows, output-queue credits and the grant register.
+   * - ``rob_drain_out``
+     - south-east corner
+     - Return register fed by the OR of the four slice buses, output queue and drain port registers.
+   * - ``rob_slice`` (four)
+     - slices
+     - Five SRAMs, SEC-DED encoder, staging queue, SRAM port schedule, SEC-DED decoder.
+
+The SRAMs, the clock gate (``rob_clock_gate`` on ``ICGx1``), the two-flop synchronizer (``rob_sync``) and the reset
+synchronizer (``rob_reset_sync``) sit behind wrappers. Wide registers whose enable is idle most of the time
+(staging entries, read data, queue entries, the completion data stages) are clocked through ``rob_clock_gate``.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 56
+
+   * - Memory
+     - Macro
+     - Count
+     - Entry
+   * - Data slice
+     - ``fakeram_256x128`` x 4 and ``fakeram_256x64`` x 1 per slice
+     - 20
+     - One stored beat, indexed by slot index. The four 128-bit macros hold the 512 data bits. The 64-bit macro
+       holds the 8 check bits of each 64-bit word, word w at bits 8w to 8w+7. The five macros share one address
+       and act as one 576-bit word with one access per cycle.
+   * - Link memory
+     - ``fakeram7_256x32``, one per slice
+     - 4
+     - Indexed by the index of slot X in that slice. Holds the slot two places after X in X's list: its index
+       (8 bits), its tag (8 bits) and its last flag. 17 of 32 bits are used. Its slice is X's plus 2.
+   * - Tag table
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - Table k holds the tags with bit 7 equal to k, at address tag[6:0]. 40 of 64 bits: tenant [3:0], length
+       minus one [5:4], first slice [7:6], slot index of beat b at [15+8b:8+8b].
+
+The code is a Hsiao (72,64) SEC-DED code. Every column has odd weight, so a single error gives an odd syndrome and
+a double error an even one without an overall parity bit. A double error in any word poisons the beat.
+
+The tag table is written once per grant and read once per completion, which is why it is two-port. The link
+memories see one write per allocated slot (at most one per cycle on average over the four) and one head fetch
+per released slot, about two accesses per cycle over four single-port memories.
+
+
+Completion path
+---------------
+
+The completion bus enters on the west edge and reaches every slice's north edge along the north band. A beat
+sampled at edge c is written into its slice at edge c+5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - Edge
+     - Register
+     - Where
+     - Work in the cycle that ends at the edge
+   * - c
+     - port registers
+     - west edge
+     - None. The pins go straight into the flops.
+   * - c+1
+     - check
+     - west column
+     - Tag table read address from the port registers. Live bit and received flag of (tag, beat) read.
+   * - c+2
+     - resolved
+     - west column
+     - Table entry out. Slot index of the beat, slice = first slice + beat, range check, received flag set.
+       A dropped beat ends here with one drop pulse.
+   * - c+3
+     - carry
+     - west end of the north band
+     - Per-slice write valid decoded. The carry register drives the write bus east.
+   * - c+4
+     - slice input
+     - slice north edge
+     - Wire along the north band.
+   * - c+5
+     - SRAM or staging
+     - slice
+     - Encode, then the SRAM write, or a push into the staging queue. Edge 0 of the drain budget.
+
+A beat one cycle behind an identical (tag, beat) read its flag before that flag was set, so the resolve stage
+also compares it with the beat that set a flag in the cycle before.
+
+The duplicate check is kept per tag and beat, not per slot. A slot is freed as soon as its beat drains, while the
+tag stays live until the request's last beat drains, so a late duplicate of an early beat can name a slot that
+already belongs to another tenant. The flag of (tag, beat) is still set and the duplicate is dropped. The four
+flags of a tag are cleared when the tag is granted again (*Tinsnips-ROB design review*, S1).
+
+
+Drain path
+----------
+
+A slot is readable once its beat is in the SRAM and it is at the head of its tenant's list. From there the beat
+reaches the drain port in 7 cycles when nothing else competes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 20 42
+
+   * - Edge
+     - Register
+     - Where
+     - Work in the cycle that ends at the edge
+   * - 0
+     - SRAM write, slot-ready flag set
+     - slice, north-east corner
+     - Last step of the completion path.
+   * - 1
+     - grant (tenant, slot, last)
+     - north-east corner
+     - Ready test, masks, round robin over 16 tenants, head advance.
+   * - 2
+     - slice read input
+     - slice north edge
+     - Read command along the north band, up to about 350 um to slice 0.
+   * - 3
+     - SRAM read
+     - slice
+     - Address captured.
+   * - 4
+     - read data
+     - slice
+     - SRAM access.
+   * - 5
+     - decode (``ret_*``)
+     - slice south edge
+     - Syndrome and correction of eight words.
+   * - 6
+     - return register
+     - south-east corner
+     - The four ``ret_data`` buses ORed along the south band, up to about 400 um with three OR stages (about 470 ps,
+       estimate).
+   * - 7
+     - output queue or drain port register
+     - south-east corner
+     - Queue write, or straight into the port register when the queue is empty. ``drain_valid`` is high in the next
+       cycle.
+
+Counting the five completion stages, a completion sampled at edge k that makes its tenant's head ready is seen on
+``drain_valid`` at edge k+13. That is 13 registers from pin to pin. The tenant and last flag of a grant follow the
+beat through four delay registers in ``rob_drain_out`` and join it at the return register.
+
+Each stage is there for one reason. The completion port registers and the drain port registers carry no logic so
+that the port budgets of both revisions are spent on the wire. The slice registers its inputs and outputs so that
+each crossing of the slice edge has a whole cycle. Edges 2 and 6 are the long wires of the north and south bands.
+The carry register is the extra cycle that the staging shadow needs, described next.
+
+
+Staging queue and its shadow
+----------------------------
+
+In each slice, the SRAM port is given, in this order, to the registered read, to the oldest staged beat, and to
+the registered write. A write that does not get the port is pushed into the staging queue, a FIFO of
+``STAGING_DEPTH`` entries of 584 bits (the encoded beat and its index). Reads never wait. A staged beat is written
+in the first cycle with no read of its slice.
+
+The queue's occupancy follows from the slice's inputs alone. With w a write arriving, r a read arriving and o the
+occupancy, one cycle changes it to
+
+    o + (w and (r or o > 0)) - (not r and o > 0)
+
+so the top keeps an exact copy of it, the shadow, and needs no signal back from the slice. The arbiter holds back
+a read of a slice only when, in the cycle the read reaches the SRAM, the queue is full and a write also arrives.
+It never holds back a read just because the queue is full (*Design review of the architecture plan*, R8).
+
+To make that decision from registers, the arbiter must know every write that can reach the slice in the same
+cycle as its read. A read decided in cycle d (grant at the end of d) reaches the SRAM in cycle d+2, through the
+grant register and the slice input register. A write reaches the SRAM in cycle d+2 if it was in the resolved
+register during cycle d, because it still passes the carry and slice input registers. So the completion path from
+slot resolution to the slice is one register longer than the read path, and in cycle d the arbiter sees the
+write in the resolved register, the one in the carry register, and its shadow. With equal lengths it would need
+the unregistered resolution result from the west column, about 400 um away, in the same cycle. The extra
+register costs one cycle of completion latency and no throughput.
+
+For a staged beat, the shadow also gives the edge on which the slice writes it, and the slot-ready flag is set
+on that edge.
+
+For example, let sixteen tenants have their heads in slice 0, so that the round robin reads slice 0 for sixteen
+cycles in a row, and let completions for slice 0 arrive during that time. No cycle is free to write a staged
+beat, so with depth 3 the first three such writes are staged. When a fourth arrives, the read of slice 0 that
+would meet it is held back, the oldest staged beat is written in that cycle, and the arbiter grants a tenant whose
+head has already moved on to slice 1, if one is ready. A write to slice 1 at that point holds nothing back. The
+drain loses a cycle only when no other tenant is eligible, so the rate holds at any depth, and the depth sets how
+many consecutive conflicts in one slice pass without a stall.
+
+
+Order lists
+-----------
+
+The link entry of slot X names the slot two places after it, not the next one (*Tinsnips-ROB design review*, S3).
+Each tenant keeps three head registers, H, N1 and N2, for the first three slots of its list, each with its slot,
+tag, last flag and ready bit, plus the tail T, the slot before it T1, and the list length L.
+
+When H is released, H takes N1, N1 takes N2, and N2 is fetched as the link entry of the old N1, which names the
+slot at position 3. The fetch address is the N1 register, the data returns in the next cycle, and it is needed
+only two releases later. With one-ahead links, the fetch after a release would need the address straight from the
+SRAM output of the previous fetch, and a single tenant could release only every other cycle. A fetch is made only
+when L is at least 4.
+
+For tenant 5 with slots a, b, c, d, e in slices 0, 1, 2, 3, 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Release
+     - H, N1, N2 after
+     - Fetch
+   * - t
+     - a
+     - b, c, (d on its way)
+     - link entry of b in slice 1's memory, which names d
+   * - t+1
+     - b
+     - c, d, (e on its way)
+     - link entry of c in slice 2's memory, which names e
+   * - t+2
+     - c
+     - d, e, ...
+     - link entry of d in slice 3's memory
+
+A fetched slot's ready bit is looked up in the 1024 slot-ready flags in the cycle after the fetch data is
+registered, which is still before the slot reaches H. The ready bits in H, N1 and N2 are also set when the
+tenant's beat is written, by comparing the written slot with the three pointers. The ready test in the grant cycle
+is then a register read.
+
+An append of slot Z at position L (counted after any release in the same cycle) writes Z into the link entry of
+the slot at position L-2, when L is at least 2. If Z lands at position 0, 1 or 2 it is loaded straight into H,
+N1 or N2, because no later fetch will read it, or a fetch in flight may already have read the old entry
+(*Design review of the architecture plan*, R3).
+
+
+One-cycle loops
+---------------
+
+Two loops must close in one cycle, because a tenant's slots release back to back and a tenant's requests can
+arrive back to back.
+
+Grant and head advance. In one cycle the arbiter takes the ready bit of every tenant's H, masks out tenants that
+have no output-queue credit, whose slice is held back by its staging shadow, or whose fetch needs a link memory
+whose write queue is full, picks one by round robin, and shifts that tenant's H, N1 and N2. The ready bit of the
+new H is already in N1's register, so the next cycle's test needs no lookup.
+
+Admission. The counts that a grant changes (slots and tags held by the tenant, free tags and the unused-reserve
+sum) feed the next cycle's decision directly. Releases reach the counts a few cycles later, which is allowed.
+
+
+Write queues
+------------
+
+Each link memory has a write queue of 16 entries (``LINK_QUEUE_DEPTH``), each holding an address and a 17-bit
+entry. A fetch reads forward from the queue, so it always sees the newest entry. A fetch takes the port first.
+When the queue is full, its oldest write takes the port and the arbiter masks the tenants whose fetch would need
+that memory in that cycle.
+
+The depth comes from the worst case for one memory (*Tinsnips-ROB design review*, S2). When 16 tenants walk the
+slices in step, one round of the round robin can put 16 consecutive fetches on the same memory. Allocation gives
+at most one slot per cycle on average, so at most 16 link writes can arrive for that memory in those 16 cycles.
+Sixteen entries hold them all, and they retire while the round robin works through the next memory. With four
+entries, writes would take the port from fetches, and the drain would lose those cycles.
+
+
+Free slots and tags
+-------------------
+
+Free slots are kept in flops, one 256-bit bitmap per slice, with the next free index found by a find-first-set and
+held ready in a register. A 4-beat request takes one slot from each slice in one cycle. Because the free lists
+are bitmaps, the link memories carry only link writes and head fetches.
+
+Free tags are a 256-bit bitmap with the next free tag held ready. ``tag_live`` is its complement, used by
+``rob_comp_in`` for the live check. After an n-beat request, ``alloc_ready`` is low for n-1 cycles, so allocation
+averages at most one slot per cycle and matches the drain.
+
+
+Output queue
+------------
+
+The output queue holds ``OUTPUT_QUEUE_DEPTH`` = 8 beats of 518 bits (data, tenant, last, poison), counting the port
+register, so it is 7 entries behind the port register. The arbiter spends a credit on each grant, and
+``rob_drain_out`` returns one, registered, for each beat taken at the port.
+
+The depth is the length of the loop from ``drain_ready`` back to the arbiter. A credit spent at edge 1 brings its
+beat to the port register at edge 7. If ``drain_ready`` is high, the beat is taken at edge 8, the credit comes
+back in the following cycle, and the arbiter spends it on the grant of edge 9. That is 8 grants per loop, so 8
+credits keep one beat per cycle going while ``drain_ready`` stays high. When ``drain_ready`` falls, every granted
+beat already has its place, so nothing is lost, and when it rises the 8 queued beats cover the loop, so the rate
+returns with no gap. The arbiter must therefore be able to spend a returned credit in the cycle it arrives. A
+loop one cycle longer would give 8 beats in 9 cycles (410 Gb/s).
+
+``drain_ready`` drives the port register's clock gate and the queue pointers directly. It has 578 ps after its
+input delay for that, which needs the port registers and the queue in one corner.
+
+
+Staging depth
+-------------
+
+``STAGING_DEPTH`` is 2 or 3, planned at 3. An entry is 584 flops with its own clock gate, and the head select is
+one AND-OR cell per bit whose size grows with the depth. Going from 3 to 2 saves about 600 cells and 200
+um\ :sup:`2` per slice (estimate). We keep 3 unless the first synthesis of the slice at depth 3 is above its
+estimate of 23,000 cells, and then set 2. The drain rate holds at either depth.
+
+
+Sizes
+-----
+
+.. list-table:: Registers at the top (estimate, from the units above)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Largest parts
+   * - ``rob_comp_in``
+     - 3,100
+     - four 512-bit data stages, received flags 1,024
+   * - ``rob_alloc``
+     - 2,100
+     - free-slot bitmaps 1,024, tag bitmap 256, per-tenant counts and settings 640
+   * - ``rob_link``
+     - 3,200
+     - write queues 4 x 16 x 26, head and tail registers 16 x 96
+   * - ``rob_drain_arb``
+     - 1,100
+     - slot-ready flags 1,024
+   * - ``rob_drain_out``
+     - 4,700
+     - output queue 7 x 518, port and return registers
+   * - ``rob_apb_regs``
+     - 300
+     - counters, quiet length and count, handshake
+   * - Total
+     - 14,500
+     -
+
+The first estimate of 18,000 cells at the top went with a count of about 9,600 flops. The received flags, the
+free-slot bitmaps, the longer write queues and the third head register add about 5,000, so we expect 25,000 to
+35,000 cells at the top and about 120,000 in all. The ``cells`` setting of each level is twice its first estimate
+(46,000 for the slice, 36,000 for the top), and sign-off lets synthesis reach 1.5 times the setting. The first
+synthesis decides, and the planned sizes are corrected from it.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk`` pin, north edge centre
+     - 1111 ps
+     - 10 ns
+   * - ``pclk``
+     - ``pclk`` pin, north edge
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 33 ps for setup and 8 ps for hold in both modes. The two clocks meet only in ``rob_apb_regs``,
+through a four-phase request and acknowledge with ``rob_sync`` on each side, and in the ``rob_sync`` that brings
+``rst_n`` into ``pclk``. The address and data are held stable by the handshake. Every crossing, and every path
+from an asynchronous reset pin, has a ``set_max_delay -ignore_clock_latency`` bound with
+``set_false_path -hold``.
+
+The top's clock tree drives its own registers, its six SRAMs and the ``clk`` pins of the four slices. Each slice
+builds its own tree in its own run. The paths across the slice edge are register to register and get 667 ps of
+the cycle on the top's side and the rest inside the slice (the slice's input and output delays on ``wr_*``,
+``rd_*`` and ``ret_*``). Sign-off times the top against the slice's Liberty, not flat, so hold across the slice
+edge at the fast corner is checked by our own flat timing script.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through ``rob_reset_sync`` in their own domain.
+Every other register uses a synchronous reset from the synchronizer, because the kit's scan flops have no
+asynchronous reset. ``rst_n`` is also brought into ``pclk`` through ``rob_sync`` so that the APB side can see it.
+Each reset must be held low for at least 50 ns, which covers the two-flop synchronizers of the slower clock.
+
+A reset of ``clk`` alone empties every queue, list and counter of the core, returns reserves and caps to their
+defaults, and holds ``alloc_ready`` and ``drain_valid`` low. Host reads issued before it can still return, and
+their tags would be granted again, so the core then enters a quiet period (*Design review of the architecture
+plan*, R7). The core sets its quiet flag in reset. While it is set, ``alloc_ready`` stays low and every
+completion is dropped and counted in ``DROP_QUIET``. The APB side counts ``QUIET_LENGTH`` ``pclk`` cycles from
+the moment it sees the core running, or stops at once on ``CONTROL.QUIET_END``, and then sends a release level
+that clears the flag.
+
+A reset of ``pclk`` alone returns only the APB interface to idle and sets ``QUIET_LENGTH`` to its maximum,
+0xFFFFFF cycles (about 168 ms). If it reset to a short value, an APB reset after software had set the length
+would silently shorten the protection for the next core reset (*Tinsnips-ROB design review*, S4). At its maximum
+an APB reset can only lengthen the quiet period. The maximum must cover the host's completion timeout, and
+software that wants a shorter period writes ``QUIET_LENGTH`` again after every APB reset. Reserves, caps and
+counters live only in ``clk``, so there is one copy, and the reserve sum is checked where the tags are counted
+(*Design review of the architecture plan*, R6).
+
+The modes are ``func`` and ``shift``. ``scan_mode`` makes each reset synchronizer pass its pin straight through,
+so the tester controls reset during capture. ``scan_en`` selects shift and opens every clock gate through its
+test enable. In ``shift`` both clocks run at 10 ns with ``scan_en`` held high.
+
+
+Scan
+----
+
+The top has 12 chains. Chains 2k and 2k+1 run through slice k, chains 8 to 10 through the top's ``clk`` registers,
+and chain 11 through its ``pclk`` registers, so no chain mixes the clocks. The flow stitches them after
+synthesis. The reset synchronizer flops have an asynchronous reset, have no scan twin, and stay out of the
+chains. The kit's scan flop has only an inverted output, so the data is inverted at every flop along a chain.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+   * - 0 to 7 (slices)
+     - *measured figure to be added*
+   * - 8 to 10 (top, ``clk``)
+     - *measured figure to be added*
+   * - 11 (top, ``pclk``)
+     - *measured figure to be added*
+
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+     - Left in the block (input, output)
+   * - Allocation
+     - 555 ps
+     - 500 ps
+     - 523 ps, 578 ps
+   * - Completion
+     - 445 ps (change order 590 ps)
+     -
+     - 633 ps (change order 488 ps)
+   * - Drain
+     - 500 ps
+     - 500 ps (change order 555 ps)
+     - 578 ps, 578 ps (change order 523 ps)
+   * - APB
+     - 4 ns
+     - 4 ns
+     - 5967 ps, 5967 ps
+   * - Scan and any other port
+     - 40% of the period
+     - 40% of the period
+     -
+
+What is left is the period less the delay and the setup uncertainty. The minimum delay of every port is 0, so hold
+at the ports is checked with the outside clocked at the same time as the block.
+
+The delays count from the mean clock arrival at the block's registers, not from the clock pin. In the SDC, after
+the clocks, each budget is set against signoff's ``at_mean_arrival clk``. Before the clock tree that is
+``-clock clk``, and after it the delay also gets a reference pin so that the outside edge sits at the mean
+arrival at every corner. The flow therefore reads the SDC again between clock tree synthesis and timing repair.
+Insertion delay neither eats a budget nor adds to it, but the port registers must be clocked close to the mean,
+so they take ordinary leaves of the tree.
+
+``alloc_ready`` and every other output come straight from a register. No output depends combinationally on an
+input, so no path runs from pin to pin.
+
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The macros fix the slice's height. Two ``fakeram_256x128`` (16.72 x 84 um) stand stacked against the west edge,
+mirrored so that their pins face east, and two against the east edge as drawn, with pins facing west. The stack is
+2 x 84 + 2 = 170 um with a 2 um gap, and 5 um below and about 5 um above it leave room for the halo and for the
+pin wiring to turn. The ``fakeram_256x64`` (16.72 x 42 um) stands in the middle of the central column, and the
+logic fills the rest of it. The height is 180 um.
+
+The width follows from the utilization of 52%, measured as cell, tap and macro area over the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Four ``fakeram_256x128``, 4 x 16.72 x 84
+     - 5,618
+   * - One ``fakeram_256x64``, 16.72 x 42
+     - 702
+   * - About 3,400 scan flops at 0.36 (estimate)
+     - 1,240
+   * - About 19,600 other cells at 0.07 on average (estimate)
+     - 1,370
+   * - Taps (estimate)
+     - 130
+   * - Total
+     - 9,060
+
+A core of 9,060 / 0.52 = 17,420 um\ :sup:`2` and a core height of 177.84 um (180 um less two 1.08 um margins) give a
+core width of 97.96 um, so the first outline is 100 x 180 um. This is an estimate. The outline is set at RTL freeze
+from the measured cell area of the slice, and the die follows from it.
+
+Slice pins
+~~~~~~~~~~
+
+The write bus (523 pins) enters on the west half of the north edge, clock, reset and scan pins follow, and the
+read command is on the east half. The returned beat leaves on the south edge. The two 512-bit buses never share
+an edge. Pins are on M3 and M5 on the north and south edges.
+
+Die outline and bands
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice routes on M1 to M6 and the top adds only M7, which is vertical, so nothing at the top runs east-west
+over a slice. The buses therefore run in bands around the row of slices. The horizontal layers give, per um of
+band height, 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks on M2, M4 and M6. We take about two thirds of them as
+usable after power straps, followpins and pin access, 43.7 per um, and the vertical layers M3, M5 and M7 have the
+same pitches.
+
+* South band, 30 um. It carries the returned data. A slice drives ``ret_data`` to zero when ``ret_valid`` is low,
+  and the top ORs each slice's bus into the one passing its south edge, so one bus of 515 wires runs along the
+  band and is registered in the south-east corner. It needs 515 / 43.7 = 11.8 um of tracks. Four separate buses
+  would need 2,060 / 43.7 = 47 um (*Design review of the architecture plan*, R4). The rest of the band is for the
+  OR gates, repeaters and hold buffers.
+* North band, 45 um. It carries the write bus (522 shared wires for data, index and flip, and a valid per slice)
+  and the read commands (a shared 8-bit index and a valid per slice), 538 wires next to slice 0, which need
+  12.3 um of tracks. It also holds the allocator and the APB registers. Its height is set by the link memories,
+  which are 42 um tall and stand in the band with a 2 um halo. M1 to M4 are blocked over a memory, and M6 alone
+  cannot carry the write bus over it, so the link memories, the pointers and the arbiter are in the north-east
+  corner, east of slice 3's write pins (*Design review of the architecture plan*, R5).
+* West column, 45 um. It holds the keep-out (30 x 30 um) at its foot, and above it the completion and allocation
+  port registers, ``rob_comp_in`` and the tag table. About 3,100 flops and two 8.36 x 33.6 um register files in
+  45 x 210 um less the keep-out leave room for the 526 wires of the write bus that turn north to the north band
+  (12 um of vertical tracks).
+
+The height is 30 + 180 + 45 = 255 um, and the 2:1 outline makes the die 510 um wide. Across it, the west column
+takes 45 um and the slices 4 x 100 um, which leaves 65 um for three channels and an east column. We use 10 um
+channels, under the limit of 12 um, and an east column of 35 um that holds the output queue and the drain port
+registers in its south part.
+
+.. list-table:: First floorplan (um, origin at the south-west corner)
+   :header-rows: 1
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - Keep-out
+     - 0 to 30
+     - 0 to 30
+     - Nothing. Placement and M1 to M7 routing blockages.
+   * - West column
+     - 0 to 45
+     - 0 to 210
+     - ``rob_comp_in``, ``rob_tag_table``, completion and allocation port registers
+   * - Slice k (k = 0 to 3)
+     - 45 + 110k to 145 + 110k
+     - 30 to 210
+     - ``u_slice0`` to ``u_slice3``
+   * - Channels
+     - 145 to 155, 255 to 265, 365 to 375
+     - 30 to 210
+     - No cells
+   * - South band
+     - 45 to 510
+     - 0 to 30
+     - Return bus
+   * - North band
+     - 0 to 510
+     - 210 to 255
+     - Write bus, ``rob_alloc`` (west), ``rob_apb_regs`` (centre), ``rob_link`` and ``rob_drain_arb`` with the
+       four link memories (east of x = 425)
+   * - East column
+     - 475 to 510
+     - 30 to 210
+     - ``rob_drain_out`` in the south-east corner
+
+If the slices come out wider at RTL freeze, the die grows in both directions to stay 2:1, and the extra height
+goes to the north band.
+
+Die pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Base revision
+     - Change order revision
+   * - North
+     - ``clk`` and ``rst_n`` at the centre, ``pclk``, ``presetn``, ``apb_*``, ``scan_*``
+     - Same
+   * - West
+     - ``alloc_*`` in the upper half, ``comp_*`` just north of the keep-out
+     - Same
+   * - East
+     - ``drain_*`` in the lower part
+     - None
+   * - South
+     - None
+     - ``drain_*`` in the east half
+
+Change order
+~~~~~~~~~~~~
+
+After sign-off, a second revision moves the drain bus to the east half of the south edge and raises the
+completion input delay to 590 ps and the drain output delay to 555 ps. The slices, the SRAM placement and the
+clock tree stay frozen, the RTL does not change, and at most 10% of the top's cells may be added, moved or
+resized. The base revision is built so that this needs little:
+
+* The drain port registers and the output queue sit in the south-east corner, within reach of both the east edge
+  and the east half of the south edge, and clock leaves and scan chains already reach that corner. New or moved
+  port flops join those leaves and chains.
+* The completion inputs go straight into port registers next to the west edge. At 590 ps, 488 ps is left for the
+  input wire and setup, and there is no logic to move.
+* Every drain output comes straight from a port register. At 555 ps, 523 ps is left for the clock-to-output and
+  the wire to the farthest south pin, up to about 250 um away.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The slice grid has followpin rails on M1 and M2 and straps on M5 (5.4 um
+pitch) and M6 (10.8 um pitch), and its M6 straps are its supply pins. The SRAMs' M4 supply bars join the M5 straps
+that cross them. The top's grid adds M7 straps across the die, which land on the slices' M6 and on the top's lower
+grid, and the top's supply pins are on M7. The M6 to M7 via arrays need an explicit cut pitch, because the default
+arrays break the kit's spacing rules. The keep-out gets placement and M1 to M7 routing blockages before the grid
+is built, so followpins and straps stop at its edge (*Design review of the architecture plan*, R11).
+
+The static drop of 3% is shared between the levels, because their drops add. The slice is fed at its M6 pins over
+short distances and carries a quarter of the current, so it gets 1%. The top's grid carries the current of the
+whole die from its M7 pins, so it gets 2%. The drop is checked at signoff's default corner, typical at 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Macro power
+     - Drop limit
+   * - ``rob_slice``
+     - 4 x ``fakeram_256x128`` at 6 mW, 1 x ``fakeram_256x64`` at 3 mW
+     - 27 mW (39 mA at 0.70 V)
+     - 1%, 7 mV
+   * - ``tinsnips_rob``
+     - 4 x ``fakeram7_256x32`` and 2 x ``fakeregfile_128x64`` at 2 mW
+     - 12 mW at the top, 120 mW with the slices (171 mA)
+     - 2%, 14 mV
+
+Cell power comes from the workload run on the final netlist and is added to these.
+
+
+Measured figures
+----------------
+
+The figures in this document are estimates unless a run is named. This table is filled from recorded runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured (run)
+   * - Slice cells, ``STAGING_DEPTH`` 3
+     - 23,000
+     - *to be added*
+   * - Slice cells, ``STAGING_DEPTH`` 2
+     - 22,400
+     - *to be added*
+   * - Top cells
+     - 25,000 to 35,000
+     - *to be added*
+   * - Slice cell area and outline at RTL freeze
+     - 2,740 um\ :sup:`2`, 100 x 180 um
+     - *to be added*
+   * - Die outline
+     - 510 x 255 um
+     - *to be added*
+   * - Return register path (edge 6)
+     - about 470 ps
+     - *to be added*
+   * - Drain rate, ``FIGURE drain_gbps`` of ``test=workload``
+     - 460 Gb/s
+     - *to be added*
+   * - Head latency from ``comp_valid`` to ``drain_valid``, ``FIGURE head_latency_cycles`` of ``test=backpressure``
+     - 13 cycles
+     - *to be added*
+   * - Power, slice and top
+     - macros as above
+     - *to be added*
+   * - Static IR drop, slice and top
+     - within 1% and 2%
+     - *to be added*
+   * - SLVT share of cells
+     - at most 32%
+     - *to be added*
