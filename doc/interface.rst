@@ -351,7 +351,9 @@ counted, and an APB access to a core register ends with ``apb_pslverr``. The APB
 Host reads issued before the reset can still return, and their tags would be granted again, so the core then enters
 a quiet period in which ``alloc_ready`` stays low and every completion is dropped and counted in ``DROP_QUIET``. The
 quiet period lasts ``QUIET_LENGTH`` ``pclk`` cycles, counted from when the APB side sees ``rst_n`` high, or ends
-when software writes ``CONTROL.QUIET_END``. Core registers can be read and written during the quiet period.
+when software writes ``CONTROL.QUIET_END``. The count is compared with the current value of ``QUIET_LENGTH``, so
+writing a value at or below the cycles already counted ends the quiet period at once, and writing a larger value
+lengthens it. Core registers can be read and written during the quiet period.
 ``alloc_ready`` rises within 10 ``clk`` cycles after the quiet period ends.
 
 ``QUIET_LENGTH`` must cover the host's completion timeout. It returns to its maximum (about 168 ms) on an APB
