@@ -1,9 +1,7 @@
-// Allocator: admission, tag choice, and the reserve, cap and usage counts.
-// A request taken at the port is decided in the next cycle and answered in the cycle after.
-// Each tenant keeps its headroom to reserve and cap, and its unused reserve, in registers next
-// to the counts, so a decision is a mux and a compare with the request length. The free tag is
-// chosen a cycle ahead; the grant takes it and clears it from the free bitmap one cycle later.
-// A tag owns slot index tag in every slice, so its beats need no slot choice of their own.
+// Allocator: admission, tag choice, and the reserve, cap and usage counts. A request taken
+// at the port is decided in the next cycle from per-tenant headroom registers, so a decision
+// is a mux and a compare with the request length. The free tag is chosen a cycle ahead and
+// owns slot index tag in every slice, so its beats need no slot choice of their own.
 module rob_alloc (
   input  logic             clk,
   input  logic             rst_n,
@@ -511,73 +509,45 @@ module rob_alloc (
       reg_error = !(is_tags || is_reserve || is_cap || is_usage);
   end
 
-  // Room for a four-beat request. The request being decided and the one at the port now are
-  // both counted as if granted, which can only make a bit low that could have been high.
+  // Room for a four-beat request, on the counts after this cycle's release and grant, so the
+  // bit seen in a cycle counts every request taken up to two cycles before. A request taken
+  // in the last cycle is not counted yet. Each tenant's flags are worked out for its count
+  // candidates ahead of the grant.
   always_comb begin
-    logic [11:0] pending_reserve_room;
-    logic [11:0] pending_cap_room;
-    logic [9:0]  pending_tag_room;
-    logic        pending_uses_slack;
-    logic        slack_ge1;
-    logic        slack_ge2;
-    logic [15:0] unused_left;
-    logic        port_takes_slack;
-    logic [15:0] room_next;
+    logic       granted_fits;
+    logic       counted_fits;
+    logic       spare_kept;
+    logic       spare_used;
 
-    pending_reserve_room = request_reserve_room - 12'(beats);
-    pending_cap_room = request_cap_room - 12'(beats);
-    pending_tag_room = request_tag_room - 10'd1;
-    pending_uses_slack = request_valid && !has_unused;
-    slack_ge1 = slack >= 9'd1 + 9'(pending_uses_slack);
-    slack_ge2 = slack >= 9'd2 + 9'(pending_uses_slack);
+    granted_fits = at_least(reserve_room_granted, 4)
+                   || (at_least(cap_room_granted, 4) && !tag_room_granted[9] && tag_room_granted != 10'd0);
+    counted_fits = at_least(reserve_room_counted, 4)
+                   || (at_least(cap_room_counted, 4) && !tag_room_counted[9] && tag_room_counted != 10'd0);
+    spare_kept = slack_unwritten[0] != 10'd0;
+    spare_used = slack_unwritten[1] != 10'd0;
 
     for (int t = 0; t < 16; t++) begin
-      logic [9:0] tags_left;
+      logic       fits;
+      logic       cap_fits;
+      logic       granted_cap_fits;
+      logic       counted_cap_fits;
 
-      tags_left = request_select[t] ? pending_tag_room : tag_room[t];
-      unused_left[t] = !tags_left[9] && tags_left != 10'd0;
-    end
-    port_takes_slack = !unused_left[alloc_tenant];
+      fits = at_least(reserve_room[t], 4)
+             || (at_least(cap_room[t], 4) && !tag_room[t][9] && tag_room[t] != 10'd0);
+      cap_fits = at_least(cap_room[t], 4);
+      granted_cap_fits = at_least(cap_room_granted, 4);
+      counted_cap_fits = at_least(cap_room_counted, 4);
 
-    for (int t = 0; t < 16; t++) begin
-      logic [11:0] reserve_left;
-      logic [11:0] cap_left;
-      logic [9:0]  tags_left;
-      logic [3:0]  reserve_fits_after;
-      logic [3:0]  cap_fits_after;
-      logic        reserve_fits;
-      logic        cap_fits;
-      logic        unused_after;
-      logic        none;
-      logic        other;
-      logic        same;
-
-      reserve_left = request_select[t] ? pending_reserve_room : reserve_room[t];
-      cap_left = request_select[t] ? pending_cap_room : cap_room[t];
-      tags_left = request_select[t] ? pending_tag_room : tag_room[t];
-
-      reserve_fits = at_least(reserve_left, 4);
-      cap_fits = at_least(cap_left, 4);
-      for (int k = 1; k <= 4; k++) begin
-        reserve_fits_after[k - 1] = at_least(reserve_left, 4 + k);
-        cap_fits_after[k - 1] = at_least(cap_left, 4 + k);
-      end
-      unused_after = !tags_left[9] && tags_left > 10'd1;
-
-      none = reserve_fits || (cap_fits && (unused_left[t] || slack_ge1));
-      other = reserve_fits || (cap_fits && (unused_left[t] || (port_takes_slack ? slack_ge2 : slack_ge1)));
-      same = reserve_fits_after[alloc_len]
-             || (cap_fits_after[alloc_len] && (unused_after || (unused_left[t] ? slack_ge1 : slack_ge2)));
-
-      if (!taken)
-        room_next[t] = none;
-      else if (alloc_tenant == 4'(t))
-        room_next[t] = same;
+      if (grant && request_select[t])
+        alloc_room_next[t] = granted_fits || (granted_cap_fits && spare_used);
+      else if (counted_select[t])
+        alloc_room_next[t] = counted_fits || (counted_cap_fits && (grant ? spare_used : spare_kept));
       else
-        room_next[t] = other;
+        alloc_room_next[t] = fits || (cap_fits && (grant ? spare_used : spare_kept));
     end
 
-    alloc_room_next = quiet ? 16'd0 : room_next;
+    if (quiet)
+      alloc_room_next = '0;
   end
 
   always_ff @(posedge clk) begin

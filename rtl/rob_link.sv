@@ -1,11 +1,8 @@
-// Order lists of the sixteen tenants.
-// Each list keeps its first three slots in registers (head, next1, next2) and its last two
-// in tail and tail_prev. The link entry of a slot names the slot two places later, so a
-// release of the head reads the entry of next1, and the answer has a full release to travel
-// before it can reach the head. A fetched entry is held for one cycle in a landing register
-// that stands in for its place (next1 or next2) before it is copied into the list. Slots
-// appended into the first three places are loaded straight into the registers; the others
-// reach their predecessor's entry through a write queue in front of each link memory.
+// Order lists of the sixteen tenants. Each list keeps its first three slots in registers
+// (head, next1, next2) and its last two in tail and tail_prev, and the link entry of a slot
+// names the slot two places later, so a release reads the entry of next1 and the answer has a
+// full release to travel before it can reach the head. Slots appended into the first three
+// places are loaded straight into the registers; the others go through a write queue.
 module rob_link #(
   parameter int LINK_QUEUE_DEPTH = 16,
   parameter int LINK_QUEUE_POINTER_BITS = 4
@@ -66,15 +63,11 @@ module rob_link #(
 
   logic                  return_valid;
   logic     [15:0]       return_select;
-  logic     [3:0]        return_tenant;
   logic     [1:0]        return_memory;
   logic     [7:0]        return_address;
   logic     [8:0]        fetched_entry;
   pointer_t              fetched;
 
-  logic                  landed_valid;
-  logic     [3:0]        landed_tenant;
-  logic                  landed_in_next2;
   logic     [15:0]       landed_at_next1;
   logic     [15:0]       landed_at_next2;
   pointer_t              landed;
@@ -85,7 +78,6 @@ module rob_link #(
   logic     [3:0][7:0]   memory_fetch_address;
   logic     [15:0][3:0]  fetch_target;
   logic     [1:0]        fetch_memory;
-  logic     [3:0]        granted_tenant;
 
   logic     [3:0]        queue_push;
   logic     [3:0][7:0]   queue_push_address;
@@ -148,10 +140,12 @@ module rob_link #(
     appended_length = length[append_tenant] + 11'(append_len) + 11'd1;
   end
 
-  // The landed entry is ready if its beat was written before it landed or is written now
+  // A fetched entry spends one cycle in the landing register, standing in for its place
+  // (next1 or next2), while the flag array is read for it. It is ready if the array says so
+  // or its beat is written now, since the array sees every write up to the last cycle.
   always_comb begin
     landed_now = landed;
-    landed_now.ready = landed.ready || event_hits(landed, write_event, write_event_index);
+    landed_now.ready = lookup_ready || event_hits(landed, write_event, write_event_index);
   end
 
   // Window update
@@ -292,13 +286,11 @@ module rob_link #(
     memory_listed_address = '0;
     memory_landed = '0;
     fetch_memory = '0;
-    granted_tenant = '0;
     for (int t = 0; t < 16; t++) begin
       if (grant_select[t]) begin
         listed_address = listed_address | window[t][1].index;
         landed_granted = landed_granted | landed_at_next1[t];
         fetch_memory = fetch_memory | (window[t][0].slice + 2'd1);
-        granted_tenant = granted_tenant | 4'(t);
       end
       for (int m = 0; m < 4; m++) begin
         if (grant_select[t] && fetch_target[t][m]) begin
@@ -314,9 +306,7 @@ module rob_link #(
       memory_fetch_address[m] = memory_landed[m] ? landed.index : memory_listed_address[m];
   end
 
-  // Fetch return, forwarded from the write queue when the entry is still queued. The ready
-  // flag of the returned slot is looked up in the same cycle, straight from the memory output,
-  // and a write of that slot in this cycle is caught by the event compare.
+  // Fetch return, forwarded from the write queue when the entry is still queued
   assign fetched_entry = queue_hit[return_memory] ? queue_hit_data[return_memory]
                                                    : memory_read_data[return_memory][8:0];
 
@@ -328,38 +318,28 @@ module rob_link #(
     fetched.slice = return_memory + 2'd2;
   end
 
-  assign lookup_slot = {fetched.index, fetched.slice};
+  assign lookup_slot = {landed.index, landed.slice};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
       return_select <= '0;
-      return_tenant <= '0;
       return_memory <= '0;
       return_address <= '0;
-      landed_valid <= 1'b0;
-      landed_tenant <= '0;
-      landed_in_next2 <= 1'b0;
       landed_at_next1 <= '0;
       landed_at_next2 <= '0;
       landed <= '0;
     end else begin
       return_valid <= |fetch_here;
       return_select <= grant_select & long_list;
-      return_tenant <= granted_tenant;
       return_memory <= fetch_memory;
       return_address <= fetch_address;
 
       // The entry lands in next1 when its tenant is released again in the return cycle
-      landed_valid <= return_valid;
-      landed_tenant <= return_tenant;
-      landed_in_next2 <= !grant_select[return_tenant];
       landed_at_next1 <= return_select & grant_select;
       landed_at_next2 <= return_select & ~grant_select;
-      if (return_valid) begin
+      if (return_valid)
         landed <= fetched;
-        landed.ready <= lookup_ready || event_hits(fetched, write_event, write_event_index);
-      end
     end
   end
 
@@ -426,12 +406,9 @@ module rob_link #(
       {long_list[t], length_is[t]} == length_class(length[t]));
     length_in_range: assert property (@(posedge clk) disable iff (!rst_n) length[t] <= 11'd1024);
     fetch_lands_in_long_list: assert property (@(posedge clk) disable iff (!rst_n)
-      !(return_valid && return_tenant == 4'(t)) || length[t] >= 11'd3);
+      !return_select[t] || length[t] >= 11'd3);
     landing_in_list: assert property (@(posedge clk) disable iff (!rst_n)
-      !(landed_valid && landed_tenant == 4'(t)) || length[t] >= (landed_in_next2 ? 11'd3 : 11'd2));
-    landing_select_agrees: assert property (@(posedge clk) disable iff (!rst_n)
-      landed_at_next1[t] == (landed_valid && landed_tenant == 4'(t) && !landed_in_next2)
-      && landed_at_next2[t] == (landed_valid && landed_tenant == 4'(t) && landed_in_next2));
+      (!landed_at_next1[t] || length[t] >= 11'd2) && (!landed_at_next2[t] || length[t] >= 11'd3));
     slices_follow_head: assert property (@(posedge clk) disable iff (!rst_n)
       !window[t][1].valid || current[t][1].slice == window[t][0].slice + 2'd1);
   end
