@@ -90,8 +90,8 @@ is released towards the drain port, and a tag when its last beat is released. Bo
 The counts see a release at most 3 cycles after it happens. A refused request may therefore be granted if it is
 sent again a few cycles later.
 
-``alloc_room[T]`` is registered and is computed with the same rule for a four-beat request, counting every request
-already taken, including one whose answer is still on its way. A value that the DMA engine registers is a cycle or
+``alloc_room[T]`` is registered and is computed with the same rule for a four-beat request, counting the outcome of
+every request taken two or more cycles before. A request taken in the previous cycle is not counted yet. A value that the DMA engine registers is a cycle or
 two old, so a second request for the same tenant close behind the first can still be refused. ``alloc_room`` is
 zero while the core is in reset and during the quiet period.
 
@@ -334,10 +334,10 @@ through a handshake between the two clocks.
 A write to a counter clears it, whatever the data. An event in the same cycle as the clear is counted after it,
 so the counter then reads 1.
 
-A write to ``RESERVE[T]`` is refused when the value is above 256, when the sum of all reserves with the new value
+A write to ``RESERVE[T]`` is refused when the value, read as the whole 32-bit word, is above 256, when the sum of all reserves with the new value
 is above 256, or when it raises T's unused reserve and the free tags do not cover the rise at that moment, that is
 when F < U - max(0, R_old - G) + max(0, R_new - G). A write that lowers a reserve is always taken. The check uses
-the counts after any grant made in the same cycle. ``CAP[T]`` takes any value up to 1024. A cap below the reserve
+the counts after any grant made in the same cycle. ``CAP[T]`` takes any value up to 1024, and a larger 32-bit word is refused. A cap below the reserve
 does not limit requests within the reserve.
 
 Core reset

@@ -1,0 +1,129 @@
+# Tinsnips-ROB implementation flow
+
+THREADS ?= 8
+STAGING_DEPTH ?= 3
+export THREADS STAGING_DEPTH
+
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+STAGE := flow/lib/stage.sh
+
+.PHONY: all kit ci-flow ci-early ci-floorplan ci early check-floorplan check-floorplan-bad \
+	check-floorplan-bad-top clean
+
+all: tinsnips_rob-chains
+
+# Kit Liberty, unzipped once for ABC
+KIT_GZ := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib.gz)
+KIT_LIBS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,build/kit/%,$(KIT_GZ))
+kit: $(KIT_LIBS)
+build/kit/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# RTL of each level, as its setup lists it
+rtl_of = $(shell sed -n '/^set rtl_files {/,/^}/p' flow/$(1)/setup.tcl | grep -o 'rtl/[^ ]*')
+FLOW_COMMON := flow/lib/kit.tcl flow/lib/open.tcl views/fakeregfile_128x64.lib
+
+# Stages after synthesis: $(call openroad_stage,LEVEL,STAGE,PREVIOUS,EXTRA INPUTS,EXTRA TARGETS)
+define openroad_stage
+$(1)-$(2): $(1)-$(3) $(5)
+	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-$(2) build/$(1)/$(2).odb \
+	  "$(OPENROAD) flow/lib/$(2).tcl" -- flow/lib/$(2).tcl $(FLOW_COMMON) \
+	  flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $(wildcard constraints/$(1).*.sdc) \
+	  $(if $(filter synth,$(3)),build/$(1)/synth.v,build/$(1)/$(3).odb) $(4)
+endef
+
+# $(call level_flow,LEVEL,FLOORPLAN INPUTS,FLOORPLAN TARGETS)
+define level_flow
+$(1)-synth: kit
+	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-synth build/$(1)/synth.v \
+	  "yosys -c flow/lib/synth.tcl" -- flow/lib/synth.tcl flow/lib/kit.tcl \
+	  flow/$(1)/setup.tcl $(call rtl_of,$(1)) views/fakeregfile_128x64.lib
+$(call openroad_stage,$(1),floorplan,synth,$(2),$(3))
+$(call openroad_stage,$(1),power,floorplan)
+$(call openroad_stage,$(1),scan,power)
+$(call openroad_stage,$(1),place,scan)
+$(call openroad_stage,$(1),resize,place)
+$(call openroad_stage,$(1),detail,resize)
+$(call openroad_stage,$(1),chains,detail)
+endef
+
+SLICE_VIEWS := build/rob_slice/abstract/rob_slice.lef \
+	$(foreach corner,slow typical fast,build/rob_slice/abstract/rob_slice_$(corner).lib)
+
+$(eval $(call level_flow,rob_slice))
+$(eval $(call level_flow,tinsnips_rob,$(SLICE_VIEWS),rob_slice-abstract))
+
+# Slice abstract: the LEF, then each corner's Liberty in a session of its own
+.PHONY: rob_slice-abstract
+ABSTRACT_INPUTS := flow/lib/abstract.tcl $(FLOW_COMMON) flow/rob_slice/setup.tcl \
+	$(wildcard constraints/rob_slice.*.sdc) build/rob_slice/chains.odb
+rob_slice-abstract: rob_slice-chains
+	@LEVEL=rob_slice BUILD=build/rob_slice VIEW=lef $(STAGE) rob_slice-abstract-lef \
+	  build/rob_slice/abstract/rob_slice.lef "$(OPENROAD) flow/lib/abstract.tcl" -- $(ABSTRACT_INPUTS)
+	@for corner in slow typical fast; do \
+	  LEVEL=rob_slice BUILD=build/rob_slice VIEW=$$corner $(STAGE) rob_slice-abstract-$$corner \
+	    build/rob_slice/abstract/rob_slice_$$corner.lib "VIEW=$$corner $(OPENROAD) flow/lib/abstract.tcl" \
+	    -- $(ABSTRACT_INPUTS) || exit 1; \
+	done
+
+# Slice size at the lower staging depth, for the cell count only
+.PHONY: rob_slice-depth2
+rob_slice-depth2: kit
+	@mkdir -p build/rob_slice/depth2
+	@LEVEL=rob_slice BUILD=build/rob_slice/depth2 STAGING_DEPTH=2 $(STAGE) rob_slice-depth2 \
+	  build/rob_slice/depth2/synth.v "yosys -c flow/lib/synth.tcl" -- flow/lib/synth.tcl \
+	  flow/lib/kit.tcl flow/rob_slice/setup.tcl $(call rtl_of,rob_slice)
+	@cat build/rob_slice/depth2/synth_cells.txt
+
+# Continuous integration: the slice through global placement, the early
+# sign-off runs of both levels, and the floorplan checks of the placed slice
+ci-flow: rob_slice-place
+
+ci-early: rob_slice-place rob_slice-abstract tinsnips_rob-synth
+	signoff run signoff/rob_slice.toml --early build/rob_slice/place.odb \
+	  --out build/signoff/rob_slice.early -j $(THREADS)
+	signoff run signoff/tinsnips_rob.toml --early build/tinsnips_rob/synth.v \
+	  --out build/signoff/tinsnips_rob.early -j $(THREADS)
+
+ci-floorplan: rob_slice-chains check-floorplan-bad
+	scripts/check_floorplan rob_slice
+
+ci: ci-flow ci-early ci-floorplan
+
+# Early sign-off runs of both placed levels, outside CI
+early: rob_slice-chains tinsnips_rob-chains
+	signoff run signoff/rob_slice.toml --early build/rob_slice/chains.odb \
+	  --out build/signoff/rob_slice.early.placed -j $(THREADS)
+	signoff run signoff/tinsnips_rob.toml --early build/tinsnips_rob/chains.odb \
+	  --out build/signoff/tinsnips_rob.early.placed -j $(THREADS)
+
+# Floorplan and scan checks of the placed levels
+check-floorplan: rob_slice-chains tinsnips_rob-chains
+	scripts/check_floorplan rob_slice
+	scripts/check_floorplan tinsnips_rob
+
+# The same check on a deliberately damaged slice must fail each of its checks
+check-floorplan-bad: rob_slice-chains
+	@if scripts/check_floorplan rob_slice build/rob_slice/chains.odb \
+	    tests/cases/floorplan_bad_slice.tcl > build/rob_slice/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the damaged slice passed"; exit 1; fi
+	@for check in layers utilization pin_sides macros scan_chains; do \
+	  grep -q "^FAIL $$check:" build/rob_slice/logs/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: $$check did not fail"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every check failed on the damaged slice, as it must"
+
+check-floorplan-bad-top: tinsnips_rob-chains
+	@if scripts/check_floorplan tinsnips_rob build/tinsnips_rob/chains.odb \
+	    tests/cases/floorplan_bad_top.tcl > build/tinsnips_rob/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad-top: the damaged top passed"; exit 1; fi
+	@for check in layers utilization pin_sides macros keep_out scan_chains; do \
+	  grep -q "^FAIL $$check:" build/tinsnips_rob/logs/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad-top: $$check did not fail"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad-top: every check failed on the damaged top, as it must"
+
+clean:
+	rm -rf build/rob_slice build/tinsnips_rob

@@ -1,0 +1,59 @@
+{
+  "top": "tinsnips_rob",
+  "files": [
+    "rtl/rob_secded_pkg.sv",
+    "rtl/rob_secded_encode.sv",
+    "rtl/rob_secded_decode.sv",
+    "rtl/rob_staging_queue.sv",
+    "rtl/rob_clock_gate.sv",
+    "rtl/rob_sync.sv",
+    "rtl/rob_reset_sync.sv",
+    "rtl/rob_sram_256x128.sv",
+    "rtl/rob_sram_256x64.sv",
+    "rtl/rob_sram7_256x32.sv",
+    "rtl/rob_regfile_128x64.sv",
+    "rtl/rob_slice.sv",
+    "rtl/rob_decoder.sv",
+    "rtl/rob_find_first.sv",
+    "rtl/rob_tag_table.sv",
+    "rtl/rob_alloc.sv",
+    "rtl/rob_comp_in.sv",
+    "rtl/rob_link_queue.sv",
+    "rtl/rob_link.sv",
+    "rtl/rob_drain_arb.sv",
+    "rtl/rob_drain_out.sv",
+    "rtl/rob_apb_core_regs.sv",
+    "rtl/rob_apb_regs.sv",
+    "rtl/tinsnips_rob.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tinsnips_rob_tb",
+    "files": ["tb/rob_model.sv", "tb/tinsnips_rob_tb.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=errors",
+      "+test=resets",
+      "+test=apb",
+      "+test=backpressure",
+      "+test=ordering"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rob_model.sv",
+  "macros": ["rob_slice", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tinsnips_rob/setup.tcl", "sdc": ["constraints/tinsnips_rob.func.sdc", "constraints/tinsnips_rob.shift.sdc"]},
+  "goal": {"figure": "bench_drain_gbps", "claimed": 460.8},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,96 @@
+# Top level: settings by stage
+
+set top tinsnips_rob
+
+# Synthesis
+set rtl_files {
+  rtl/rob_secded_pkg.sv
+  rtl/rob_secded_encode.sv
+  rtl/rob_secded_decode.sv
+  rtl/rob_staging_queue.sv
+  rtl/rob_clock_gate.sv
+  rtl/rob_sync.sv
+  rtl/rob_reset_sync.sv
+  rtl/rob_sram_256x128.sv
+  rtl/rob_sram_256x64.sv
+  rtl/rob_sram7_256x32.sv
+  rtl/rob_regfile_128x64.sv
+  rtl/rob_slice.sv
+  rtl/rob_decoder.sv
+  rtl/rob_find_first.sv
+  rtl/rob_tag_table.sv
+  rtl/rob_alloc.sv
+  rtl/rob_comp_in.sv
+  rtl/rob_link_queue.sv
+  rtl/rob_link.sv
+  rtl/rob_drain_arb.sv
+  rtl/rob_drain_out.sv
+  rtl/rob_apb_core_regs.sv
+  rtl/rob_apb_regs.sv
+  rtl/tinsnips_rob.sv
+}
+set rtl_parameters {}
+set macros {fakeram7_256x32 fakeregfile_128x64 rob_slice}
+
+# The slice is hardened on its own: the top sees its abstract. Its RTL is still
+# read for its ports, and that names the slice's SRAMs.
+set black_boxes {rob_slice}
+set black_box_macros {fakeram_256x128 fakeram_256x64}
+
+# Each unit is mapped on its own, which also reports its size
+set kept_modules {
+  rob_alloc$*
+  rob_comp_in$*
+  rob_link$*
+  rob_drain_arb$*
+  rob_drain_out$*
+  rob_apb_regs$*
+  rob_tag_table$*
+}
+
+# Constraints
+set sdc_func constraints/tinsnips_rob.func.sdc
+set sdc_shift constraints/tinsnips_rob.shift.sdc
+
+# Floorplan
+set die_width 510.0
+set die_height 255.0
+set core_margin 1.08
+set max_layer M7
+set supply_pin_layer M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set macro_halo 2.0
+set keep_out {0 0 30 30}
+
+# Placement. Timing-driven placement is off: its first repair pass here had
+# buffered only 17,000 of 56,000 nets after 13 minutes.
+set place_density 0.60
+set place_timing_driven 0
+
+# repair_design drops repeaters of the long buses over the slices, up to 50 um
+# from the nearest row, which the detailed placer's default reach misses
+set detail_max_displacement {150 60}
+
+# Scan: chains 0 to 7 pass through the slices and are stitched inside them.
+# The resets are asynchronous inputs, and rst_n also feeds a synchronizer.
+set scan_chains {
+  clk {8 9 10}
+  pclk {11}
+}
+set asynchronous_inputs {rst_n presetn}
+
+# Targets held by scripts/check_floorplan. The top has no utilization target of
+# its own: with the slices counted it sits near two thirds.
+set utilization_range {0.0 75.0}
+set pin_sides {
+  alloc_ left
+  comp_ left
+  drain_ right
+  apb_ top
+  clk top
+  rst_n top
+  pclk top
+  presetn top
+  scan_ top
+}

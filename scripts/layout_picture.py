@@ -1,0 +1,68 @@
+# Layout picture of a level from its instance boxes (scripts/dump_boxes.tcl)
+# usage: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd png=PNG [-rd width=600]
+import pya
+
+size = int(globals().get("width", "600"))
+colours = ["#4e79a7", "#f28e2b", "#e15759", "#76b7b2", "#59a14f", "#edc948", "#b07aa1", "#ff9da7", "#9c755f"]
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+layers = {}
+
+def layer_of(name):
+    if name not in layers:
+        layers[name] = layout.layer(len(layers) + 1, 0, name)
+    return layers[name]
+
+def box(values):
+    x1, y1, x2, y2 = (float(value) for value in values)
+    return pya.DBox(x1, y1, x2, y2)
+
+for line in open(boxes):
+    fields = line.split()
+    if fields[0] == "die":
+        top.shapes(layer_of("die")).insert(box(fields[1:5]))
+    elif fields[0] == "blockage":
+        top.shapes(layer_of("blockage")).insert(box(fields[1:5]))
+    elif fields[0] == "macro":
+        top.shapes(layer_of("macro")).insert(box(fields[2:6]))
+    else:
+        group = fields[1] if fields[1].startswith("u_") else "other"
+        top.shapes(layer_of("cells " + group)).insert(box(fields[2:6]))
+
+drawing = png.rsplit(".", 1)[0] + ".oas"
+layout.write(drawing)
+view = pya.LayoutView()
+view.load_layout(drawing, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.add_missing_layers()
+
+number = 0
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source_name
+    if name == "die":
+        colour, pattern = "#000000", 1
+    elif name == "blockage":
+        colour, pattern = "#808080", 2
+    elif name == "macro":
+        colour, pattern = "#303030", 5
+    else:
+        colour, pattern = colours[number % len(colours)], 0
+        number += 1
+    properties.frame_color = int(colour[1:], 16)
+    properties.fill_color = int(colour[1:], 16)
+    properties.dither_pattern = pattern
+    properties.width = 1
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.zoom_fit()
+extent = top.dbbox()
+height = max(1, int(size * extent.height() / extent.width()))
+view.save_image(png, size, height)
+print(f"wrote {png} ({size} x {height}); groups: {', '.join(sorted(layers))}")
