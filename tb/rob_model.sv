@@ -22,6 +22,9 @@ package rob_model_pkg;
   // already granted into the read pipeline and output queue when it became ready.
   localparam int FAIRNESS_BOUND = 40;
 
+  // Drained beats stay in the counts this long, which bounds the APB access that a register check can span
+  localparam int KEEP_DRAINED = 256;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -132,29 +135,29 @@ package rob_model_pkg;
 
   class rob_beat;
     rob_request request;
-    int tenant;
-    int tag;
-    int index;
-    bit last;
-    int slice;
+    int tenant = 0;
+    int tag = 0;
+    int index = 0;
+    bit last = 0;
+    int slice = 0;
     logic [511:0] data;
     logic [511:0] stored;
-    int flip;
+    int flip = 0;
     int accept_cycle = -1;
     int appear_cycle = -1;
     int drain_cycle = -1;
 
     // host scheduling
-    int send_after;
-    int due;
+    int send_after = 0;
+    int due = 0;
   endclass
 
   class rob_request;
-    int tenant;
-    int tag;
-    int len;
-    int take_cycle;
-    int grant_cycle;
+    int tenant = 0;
+    int tag = 0;
+    int len = 0;
+    int take_cycle = 0;
+    int grant_cycle = 0;
     rob_beat beats[4];
     bit received[4];
   endclass
@@ -171,9 +174,9 @@ package rob_model_pkg;
   } room_sample_t;
 
   class rob_model;
-    int cycle;
-    int errors;
-    int printed;
+    int cycle = 0;
+    int errors = 0;
+    int printed = 0;
     string phase = "power-up";
 
     // configuration as the core holds it
@@ -182,14 +185,17 @@ package rob_model_pkg;
 
     // one register write whose effect may or may not be seen by a decision
     int alt_tenant = -1;
-    int alt_reserve;
-    int alt_cap;
-    int alt_until;
+    int alt_reserve = 0;
+    int alt_cap = 0;
+    int alt_until = 0;
 
     // tags, order lists and requests awaiting an answer
     rob_request owner[TAGS];
     rob_beat pending[TENANTS][$];
     rob_beat live[TENANTS][$];
+
+    // Slice of each tenant's next slot, by the rule in *Tinsnips-ROB plan*, "Slots, tags and order". The ports do
+    // not show slices, so this only sets up the directed cases.
     int slot_phase[TENANTS];
     take_t takes[$];
     room_sample_t rooms[$];
@@ -197,44 +203,45 @@ package rob_model_pkg;
     // counters, as a range where the specification leaves the count open
     int count_min[COUNTERS];
     int count_max[COUNTERS];
-    int drops_min;
-    int drops_max;
+    int drops_min = 0;
+    int drops_max = 0;
     bit drops_known = 1;
 
     // core state
     core_state_e core = CORE_RESET;
-    int reset_cycle;
-    int release_cycle;
+    int reset_cycle = 0;
+    int release_cycle = 0;
     int ending_from = -1;
-    int ending_until;
-    int run_cycle;
-    int inject;
-    int ready_low_until;
+    int ending_until = 0;
+    int run_cycle = 0;
+    int inject = 0;
+    int ready_low_until = 0;
     int reset_grace = 4;
 
     // drain port state
     rob_beat shown;
-    int shown_tenant;
+    int shown_tenant = 0;
     logic [511:0] shown_data;
-    bit shown_last;
-    bit shown_poison;
+    bit shown_last = 0;
+    bit shown_poison = 0;
     int wait_count[TENANTS];
     int last_appear[TENANTS];
     bit check_room = 1;
 
     // statistics
-    int takes_total;
-    int grants;
-    int refusals;
-    int accepted;
-    int drained;
-    int drops_seen;
+    int takes_total = 0;
+    int grants = 0;
+    int refusals = 0;
+    int accepted = 0;
+    int drained = 0;
+    int drops_seen = 0;
     bit tag_used[TAGS];
-    int tags_used;
+    int tags_used = 0;
     int slow_tenant = -1;
-    int slow_at_cap_refusals;
-    int reserve_grants_while_capped;
-    int max_wait;
+    int slow_at_cap_refusals = 0;
+    int grants_while_capped = 0;
+    int reserve_grants_while_capped = 0;
+    int max_wait = 0;
 
     // scratch counts
     int slots_lo[TENANTS];
@@ -243,10 +250,9 @@ package rob_model_pkg;
     int tags_hi[TENANTS];
 
     function new();
-      for (int t = 0; t < TENANTS; t++) begin
-        reserve[t] = 0;
-        cap[t] = CAP_LIMIT;
-      end
+      for (int tag = 0; tag < TAGS; tag++)
+        tag_used[tag] = 0;
+      core_reset(0, 16);
     endfunction
 
     function automatic void error(string check, string message);
@@ -278,6 +284,8 @@ package rob_model_pkg;
     // left out.
     function automatic void count_held(bit optimistic, int take_limit, int seen_cycle,
                                        output int slots[TENANTS], output int tags[TENANTS]);
+      if (cycle - seen_cycle >= KEEP_DRAINED)
+        error("counts", "a check reaches further back than the drained beats kept");
       for (int t = 0; t < TENANTS; t++) begin
         bit prefix = 1;
         slots[t] = 0;
@@ -428,10 +436,11 @@ package rob_model_pkg;
                                      item.tenant, item.len, slots_lo[item.tenant], slots_hi[item.tenant],
                                      tags_lo[item.tenant], tags_hi[item.tenant],
                                      TAGS - tags_held_total(1), TAGS - tags_held_total(0)));
-      if (slow_tenant >= 0 && item.tenant != slow_tenant && ok &&
-          slots_hi[item.tenant] + item.len <= reserve[item.tenant] &&
-          slots_lo[slow_tenant] + 1 > cap[slow_tenant])
-        reserve_grants_while_capped++;
+      if (slow_tenant >= 0 && item.tenant != slow_tenant && ok && slots_lo[slow_tenant] + 1 > cap[slow_tenant]) begin
+        grants_while_capped++;
+        if (slots_hi[item.tenant] + item.len <= reserve[item.tenant])
+          reserve_grants_while_capped++;
+      end
       if (!ok) begin
         if (tag != 0)
           error("alloc response", "refused request with a nonzero alloc_rsp_tag");
@@ -670,7 +679,7 @@ package rob_model_pkg;
         room_check(rooms.pop_front());
       for (int t = 0; t < TENANTS; t++)
         while (live[t].size() > 0) begin
-          if (live[t][0].drain_cycle < 0 || live[t][0].appear_cycle + 12 >= e)
+          if (live[t][0].drain_cycle < 0 || live[t][0].appear_cycle + KEEP_DRAINED >= e)
             break;
           void'(live[t].pop_front());
         end

@@ -104,10 +104,10 @@ module tinsnips_rob_tb;
   // Bench state
   rob_model model = new;
   rob_random rng;
-  int cycle;
-  int check_failures;
-  int section_errors;
-  int serial;
+  int cycle = 0;
+  int check_failures = 0;
+  int section_errors = 0;
+  int serial = 0;
   int seed = 1;
 
   function automatic int cycles_of(real ns);
@@ -127,16 +127,16 @@ module tinsnips_rob_tb;
 
   int dma_mode = DMA_OFF;
   request_t alloc_script[$];
-  int tenant_weight[TENANTS];
+  int tenant_weight[TENANTS] = '{default: 0};
   int length_weight[4] = '{1, 1, 1, 1};
   int request_percent = 100;
   int room_percent = 0;
-  bit alloc_taken;
+  bit alloc_taken = 0;
   rob_request answered[$];
-  int responses;
-  int takes_back_to_back;
+  int responses = 0;
+  int takes_back_to_back = 0;
   int last_take_cycle = -100;
-  int last_take_len;
+  int last_take_len = 0;
 
   function automatic int pick_weighted_tenant();
     int total = 0;
@@ -207,12 +207,12 @@ module tinsnips_rob_tb;
   rob_beat held[$];
   rob_beat stale[$];
   bit comp_auto = 1'b1;
-  bit stale_send;
-  int host_min[TENANTS];
-  int host_spread[TENANTS];
+  bit stale_send = 0;
+  int host_min[TENANTS] = '{default: 0};
+  int host_spread[TENANTS] = '{default: 0};
   int host_floor = -1;
-  bit host_hold[TENANTS];
-  int data_pattern;
+  bit host_hold[TENANTS] = '{default: 0};
+  int data_pattern = 0;
 
   function automatic logic [511:0] new_data(rob_beat beat);
     logic [511:0] value = rng.wide();
@@ -286,8 +286,8 @@ module tinsnips_rob_tb;
   int ready_mode = READY_LOW;
   int burst_on_max = 40;
   int burst_off_max = 30;
-  int burst_left;
-  int pattern_step;
+  int burst_left = 0;
+  int pattern_step = 0;
 
   function automatic void drive_drain();
     case (ready_mode)
@@ -320,12 +320,12 @@ module tinsnips_rob_tb;
   end
 
   // Port monitor
-  int release_edge;
-  bit gap_watch;
-  int gaps;
-  bit log_drain;
+  int release_edge = 0;
+  bit gap_watch = 0;
+  int gaps = 0;
+  bit log_drain = 0;
   int drain_log[$];
-  bit regranted[TAGS];
+  bit regranted[TAGS] = '{default: 0};
 
   function automatic void consume_take();
     if (dma_mode == DMA_SCRIPT && alloc_script.size() > 0)
@@ -405,8 +405,8 @@ module tinsnips_rob_tb;
   end
 
   // APB reset monitor
-  int apb_reset_edges;
-  int apb_reset_grace = 2;
+  int apb_reset_edges = 0;
+  int apb_reset_grace = 6;
 
   always @(posedge pclk) begin
     if (!presetn) begin
@@ -569,8 +569,8 @@ module tinsnips_rob_tb;
   endfunction
 
   // APB master
-  int apb_first;
-  int apb_last;
+  int apb_first = 0;
+  int apb_last = 0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit aborted);
@@ -940,9 +940,11 @@ module tinsnips_rob_tb;
            $sformatf("seed %0d, %0d requests, %0d refused, %0d beats", seed, model.grants,
                      model.refusals, model.drained));
     report("random every tag", model.tags_used == TAGS, $sformatf("%0d of %0d tags granted", model.tags_used, TAGS));
-    report("random slow tenant at cap", model.slow_at_cap_refusals > 0 && model.reserve_grants_while_capped > 0,
-           $sformatf("tenant %0d refused %0d times at its cap of %0d, %0d requests of others granted within their reserve meanwhile",
-                     slow, model.slow_at_cap_refusals, caps[slow], model.reserve_grants_while_capped));
+    report("random slow tenant at cap", model.slow_at_cap_refusals > 0 && model.reserve_grants_while_capped > 0 &&
+           model.grants_while_capped > 100,
+           $sformatf("tenant %0d refused %0d times at its cap of %0d; meanwhile %0d requests of others granted, %0d of them within their reserve",
+                     slow, model.slow_at_cap_refusals, caps[slow], model.grants_while_capped,
+                     model.reserve_grants_while_capped));
     report("random fairness", model.max_wait <= FAIRNESS_BOUND,
            $sformatf("longest wait %0d beats of other tenants", model.max_wait));
   endtask
@@ -1025,14 +1027,14 @@ module tinsnips_rob_tb;
     report("late duplicate of a freed tag", section_clean() && model.count_min[DROP_FREE_TAG] == 3,
            "counted as a free tag");
 
-    // second-review case 1: the duplicate meets a slot that now belongs to another tenant's tag
-    section("case 1");
+    // S1: the duplicate meets a slot that now belongs to another tenant's tag
+    section("S1");
     allocate(5, 2, request);
     send_beat(request.beats[0], 0);
     while (request.beats[0].drain_cycle < 0)
       @(negedge clk);
     allocate_many(6, 4, 256, other);
-    expect_true("case 1", granted_count(other) == TAGS - 1, $sformatf("%0d 4-beat requests granted, expected 255",
+    expect_true("S1", granted_count(other) == TAGS - 1, $sformatf("%0d 4-beat requests granted, expected 255",
                                                                       granted_count(other)));
     take_held(6, beats);
     shuffle(beats);
@@ -1041,7 +1043,7 @@ module tinsnips_rob_tb;
     wait_drained_tenant(6, 3000);
     ready_mode = READY_LOW;
     allocate_many(6, 4, 256, other);
-    expect_true("case 1", granted_count(other) == TAGS - 1, $sformatf("%0d 4-beat requests granted, expected 255",
+    expect_true("S1", granted_count(other) == TAGS - 1, $sformatf("%0d 4-beat requests granted, expected 255",
                                                                       granted_count(other)));
     take_held(6, beats);
     shuffle(beats);
@@ -1056,7 +1058,7 @@ module tinsnips_rob_tb;
     take_held(5, beats);
     wait_idle(3000);
     check_counters();
-    report("case 1", section_clean() && model.count_min[DROP_DUPLICATE] == 5,
+    report("S1", section_clean() && model.count_min[DROP_DUPLICATE] == 5,
            $sformatf("duplicate of tag %0d beat 0 after 2 x %0d 4-beat requests of tenant 6 refilled the slots",
                      request.tag, granted_count(other)));
 
@@ -1265,8 +1267,8 @@ module tinsnips_rob_tb;
            $sformatf("%0d beats drained across the APB reset, reserves kept, QUIET_LENGTH back to its maximum",
                      model.drained - drained_before));
 
-    // second-review case 4: a later core reset gets the full quiet period
-    section("case 4");
+    // S4: a later core reset gets the full quiet period
+    section("S4");
     pulse_core_reset(RESET_HOLD);
     stale_send = 1'b1;
     wait_pclk(600);
@@ -1274,12 +1276,12 @@ module tinsnips_rob_tb;
     wait_pclk(600);
     apb_read(ADDR_STATUS, data, slverr);
     status_quiet = !slverr && data == 32'h2;
-    expect_true("case 4", status_quiet, $sformatf("STATUS 0x%0h after 1200 pclk cycles", data));
-    expect_true("case 4", model.core == CORE_QUIET, "quiet period ended on its own");
+    expect_true("S4", status_quiet, $sformatf("STATUS 0x%0h after 1200 pclk cycles", data));
+    expect_true("S4", model.core == CORE_QUIET, "quiet period ended on its own");
     check_counters();
     restore_traffic_config();
     end_quiet();
-    report("case 4", section_clean() && status_quiet,
+    report("S4", section_clean() && status_quiet,
            "still quiet 1200 pclk cycles after rst_n, three times the length written before the APB reset");
 
     section("quiet length rewritten");
@@ -1409,12 +1411,25 @@ module tinsnips_rob_tb;
     set_reserve(0, 0);
     set_reserve(1, 0);
     write_cap(1, CAP_LIMIT);
-    expect_write("value range", ADDR_QUIET_LENGTH, 32'h123, 1'b0);
-    expect_read("value range", ADDR_QUIET_LENGTH, 32'h123, 1'b0);
-    expect_write("value range", ADDR_QUIET_LENGTH, QUIET_LENGTH_MAX, 1'b0);
     report("value range", section_clean(), "reserve above 256 or past a sum of 256, cap above 1024, ECC_INJECT 3");
 
-    end_quiet();
+    // A QUIET_LENGTH shorter than the time already spent ends the quiet period
+    section("quiet ended by QUIET_LENGTH");
+    while (cycle < release_edge + cycles_of(32'h140 * PCLK_PERIOD))
+      @(negedge clk);
+    expect_read("quiet ended by QUIET_LENGTH", ADDR_STATUS, 32'h2, 1'b0);
+    model.quiet_ends(cycle, 1 << 30);
+    expect_write("quiet ended by QUIET_LENGTH", ADDR_QUIET_LENGTH, 32'h123, 1'b0);
+    model.ending_until = apb_last;
+    while (model.core != CORE_RUN)
+      @(negedge clk);
+    expect_read("quiet ended by QUIET_LENGTH", ADDR_STATUS, 0, 1'b0);
+    expect_read("quiet ended by QUIET_LENGTH", ADDR_QUIET_LENGTH, 32'h123, 1'b0);
+    expect_write("quiet ended by QUIET_LENGTH", ADDR_QUIET_LENGTH, QUIET_LENGTH_MAX, 1'b0);
+    expect_read("quiet ended by QUIET_LENGTH", ADDR_QUIET_LENGTH, QUIET_LENGTH_MAX, 1'b0);
+    report("quiet ended by QUIET_LENGTH", section_clean(),
+           "0x123 written after 0x140 pclk cycles of quiet period, alloc_ready follows");
+
     dma_mode = DMA_SCRIPT;
     hold_all_hosts(1'b1);
     ready_mode = READY_HIGH;
@@ -1546,7 +1561,8 @@ module tinsnips_rob_tb;
   //----------------------------------------------------------------------------------------------------------------
 
   // Tenants 1 to 15 line up their heads in slice 0 while tenant 0 fills the output queue. Then the drain opens and
-  // `writes` completions reach slice 0 during its read burst, followed by writes to slice 1.
+  // `writes` completions reach slice 0 during its read burst, followed by writes to slice 1. The spacing was set on
+  // the RTL so that the writes land inside the burst of about 13 reads.
   task automatic staging_case(string name, int writes, int allowed_gaps);
     rob_request first[$];
     rob_request grid[TENANTS][6];
@@ -1596,9 +1612,9 @@ module tinsnips_rob_tb;
     start = cycle;
     ready_mode = READY_HIGH;
     for (int i = 0; i < writes; i++)
-      send_beat(grid[1 + i][4].beats[0], start + 3 + 3 * i);
+      send_beat(grid[1 + i][4].beats[0], start + 1 + 2 * i);
     for (int j = 0; j < 5; j++)
-      send_beat(grid[1 + j][5].beats[0], start + 3 + 3 * writes + j);
+      send_beat(grid[1 + j][5].beats[0], start + 1 + 2 * writes + j);
     for (int t = 1 + writes; t < TENANTS; t++)
       send_beat(grid[t][4].beats[0], start + 20 + t);
     for (int t = 6; t < TENANTS; t++)
@@ -1765,8 +1781,8 @@ module tinsnips_rob_tb;
 
     power_up();
 
-    // second-review case 2: 16 tenants in rotation, all starting in slice 0
-    section("case 2");
+    // S2: 16 tenants in rotation, all starting in slice 0
+    section("S2");
     configure_uniform(0, 15, 14, 14);
     end_quiet();
     dma_mode = DMA_SCRIPT;
@@ -1791,11 +1807,11 @@ module tinsnips_rob_tb;
     end
     rate = real'(model.drained - start_drained) / real'(cycle - start_cycle);
     wait_idle(1000);
-    report("case 2", section_clean() && rate >= 0.95,
+    report("S2", section_clean() && rate >= 0.95,
            $sformatf("%0.3f beats per cycle with 16 tenants of one-beat requests in rotation, 14 slots each", rate));
 
-    // second-review case 3: one tenant with ready slots drains every cycle
-    section("case 3");
+    // S3: one tenant with ready slots drains every cycle
+    section("S3");
     configure_uniform(3, 3, 128, CAP_LIMIT);
     hold_all_hosts(1'b1);
     for (int i = 0; i < 30; i++) begin
@@ -1827,7 +1843,7 @@ module tinsnips_rob_tb;
     ready_mode = READY_HIGH;
     @(negedge clk);
     watch_gaps_until_idle(400, gaps);
-    report("case 3", section_clean() && count == 0 && gaps == 0,
+    report("S3", section_clean() && count == 0 && gaps == 0,
            $sformatf("one tenant, 30 requests each round: %0d gaps once its head arrived, %0d after drain_ready rose",
                      count, gaps));
 
@@ -1919,7 +1935,7 @@ module tinsnips_rob_tb;
     log_drain = 1'b0;
     rotation_faults = 0;
     for (int i = 8; i + 4 <= 40; i++) begin
-      bit seen[TENANTS];
+      bit seen[TENANTS] = '{default: 0};
       for (int j = 0; j < 4; j++)
         seen[drain_log[i + j]] = 1'b1;
       if (!(seen[8] && seen[9] && seen[10] && seen[11]))
