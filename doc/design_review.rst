@@ -9,7 +9,14 @@ every finding, and each fix is part of the specification.
 Each row names what covers the finding. The testbench prints a named check with its result (``check R1``,
 ``check S1`` and so on) in the run given, and checks the drained beats against its reference model in every
 run. R5, R10 and R11 are covered by flow runs and by the floorplan check ``scripts/check_floorplan``. A
-row is closed when its check passes in a recorded run. No bench or flow run is recorded yet.
+row is closed when its check passes in a recorded run.
+
+Every named check below passes in ``signoff run signoff/tinsnips_rob.toml --only design,bench``, in which all
+eight runs (``test=workload``, ``test=random`` with seeds 1 and 2, ``test=errors``, ``test=resets``,
+``test=apb``, ``test=backpressure`` and ``test=ordering``) printed ``BENCH PASS``. That run has no record in
+``runs/`` yet. R5 is not a function of the ports, and ``test=ordering`` says so in its log. No run of the
+floorplan check, of sign-off's size check or of the routed top is recorded yet, so R5, R10, R11 and the routing
+part of R4 stay open.
 
 Plan review
 -----------
@@ -29,14 +36,14 @@ Plan review
      - serious
      - The unused reserve is counted as reserve minus tags held, and the free tags are kept at least equal to its
        sum. A write that raises a reserve is refused unless the free tags cover the rise.
-     - ``check R1``, ``test=apb``
+     - ``check R1 case 1`` and ``check R1 case 2``, ``test=apb``
    * - R2
      - Five 4-beat grants in five cycles make 20 link writes and 5 head fetches against 20 port cycles and
        one-entry buffers, so a write is lost and a tenant's order list is cut.
      - serious
      - ``alloc_ready`` is low for n-1 cycles after an n-beat request, and each link memory has a write queue that
        fetches read forward from. A full queue's oldest write goes ahead of the fetch. The depth is now 16 (S2).
-     - ``check R2``, ``test=workload``
+     - ``check R2``, ``test=ordering``
    * - R3
      - A slot appended in the cycle its predecessor's entry is fetched as the next head is never read again, so
        the tenant's list ends there and its later slots are never released.
@@ -50,14 +57,14 @@ Plan review
      - serious
      - A slice drives ``ret_data`` to zero when idle, and the top ORs the buses into one 515-wire bus along the
        south band.
-     - ``check R4``, ``test=backpressure``, and placement of the top with the return bus
+     - ``check R4``, ``test=backpressure``. Routing of the top with the return bus is not yet run.
    * - R5
      - Over a 42 um link memory in the 45 um north band only M6 is left, about 460 tracks, and the completion bus
        that passes to the slices further east has at least 533 wires.
      - serious
      - The link memories, pointers and arbiter go in the north-east corner, east of slice 3's write pins, and
        every slice takes its write pins on the west half of its north edge.
-     - ``scripts/check_floorplan``
+     - ``scripts/check_floorplan`` (``make check-floorplan``), not yet run on the top
    * - R6
      - After a reset of ``pclk`` alone an APB-side copy of the reserves returns to defaults while the core keeps
        128 for A and B, and a write of 128 for C passes the APB-side sum and breaks the core's.
@@ -79,7 +86,7 @@ Plan review
      - A read is held back only when the queue is full and a write reaches the same slice in the same cycle. The
        completion path from slot resolution is one register longer than the read path, so the arbiter sees that
        write in a register.
-     - ``check R8``, ``test=backpressure``
+     - ``check R8``, ``check R8 at a staging depth of 3`` and ``check R8 yield``, ``test=backpressure``
    * - R9
      - Tenant T is 4 slots below its cap with ``alloc_room[T]`` high, the DMA engine sends two requests in a row on
        that value, and the second is refused.
@@ -92,13 +99,13 @@ Plan review
      - minor
      - The plan states that the setting is twice the estimate and that sign-off lets synthesis reach 1.5 times the
        setting. The planned sizes are corrected from the first synthesis.
-     - First synthesis cell counts
+     - ``make tinsnips_rob-synth`` (52,725 cells, 13,214 flops). Sign-off's size check is not yet run.
    * - R11
      - Any M7 strap pitch under 30 um puts a strap over the 30 x 30 um keep-out, and the west column's followpins
        reach it.
      - minor
      - The keep-out gets placement and M1 to M7 routing blockages before the power grid is built.
-     - Keep-out blockages before the power grid, checked by ``scripts/check_floorplan``
+     - Keep-out blockages before the power grid, checked by ``scripts/check_floorplan``, not yet run on the top
 
 Second review
 -------------
@@ -116,15 +123,19 @@ Second review
      - A duplicate of a beat that has already drained, for a tag that is still live, is written into the beat's
        old slot, which may already belong to another tenant.
      - serious
-     - Received flags are kept per tag and beat (256 x 4) and cleared when the tag is granted again.
-     - ``check S1``, ``test=errors``
+     - Received flags are kept per tag and beat (256 x 4) and cleared when the tag is granted again. Since the
+       slot index became the tag, a drained slot stays unused until its tag is granted again, so the duplicate
+       can no longer reach another tenant's slot. The flags still drop it, because it would otherwise mark the
+       drained slot ready ahead of the tag's next request.
+     - ``check S1``, ``check drop duplicate`` and ``check late duplicate of a freed tag``, ``test=errors``
    * - S2
      - When 16 tenants walk the slices in step, link-memory write conflicts with four-entry write queues cut the
        drain to about 263 Gb/s.
      - serious
-     - Each link memory has a 16-entry write queue, and the free lists are per-slice bitmaps in flops, so the link
-       memories carry only link writes and head fetches.
-     - ``check S2``, ``test=ordering``
+     - Each link memory has a 16-entry write queue, and the free lists moved out of the link memories, first into
+       per-slice bitmaps in flops and then away altogether when the slot index became the tag. The link memories
+       carry only link writes and head fetches.
+     - ``check S2``, ``test=ordering``, which requires at least 0.95 beats per cycle and measured 1.000
    * - S3
      - With one-ahead links, the next fetch address comes straight from the SRAM output of the last fetch, so a
        single tenant drains at half rate.
@@ -138,7 +149,7 @@ Second review
      - serious
      - ``presetn`` sets ``QUIET_LENGTH`` to its maximum, which must cover the host's completion timeout, and
        software writes it again after an APB reset.
-     - ``check S4``, ``test=resets``
+     - ``check S4``, ``check quiet length rewritten`` and ``check quiet restart on APB reset``, ``test=resets``
 
 Findings of our own work
 ------------------------
@@ -159,19 +170,48 @@ Findings of our own work
        corners is an estimate.
      - The constraints derate the SRAM arcs by 10% instead of 5%.
      - Open. No slow or fast view exists.
-   * - Our register count of the top comes to about 14,500 flops, 5,000 more than the count in R10, from the
-       fixes of S1, S2 and S3.
-     - The plan's top estimate is raised to 25,000 to 35,000 cells.
-     - Open until the first synthesis.
+   * - The first synthesis of the top (``make tinsnips_rob-synth``) gives 52,725 cells with buffers and ties aside
+       (60,195 in all) and 13,214 flops. The plan's estimate was 18,000, later raised to 25,000 to 35,000, and the
+       ceiling is 54,000 (1.5 times the ``cells`` setting of 36,000). The estimate left out the second-review fixes
+       and the ordering core's per-tenant state, and ``rob_link``, ``rob_alloc`` and ``rob_drain_arb`` alone hold
+       32,491 cells.
+     - The plan's sizes are corrected from the synthesis. The setting is the specification's and is not raised,
+       so the ordering core has about 1,300 cells of room.
+     - Open. Sign-off's size check is not yet run, and the margin is small.
+   * - After the second review the slot index was made equal to the tag in every slice. A tag holds at most one
+       slot per slice, so no two live requests meet on a slot. This removed the free-slot bitmaps, shortened the
+       link entries to {tag, last} and changed the failing case of S1.
+     - The plan gives the argument, and S1 and S2 above are updated.
+     - Open. This change of the architecture has not had a review of its own.
+   * - The output queue depth of 8 holds only if the arbiter spends a returned credit in the cycle it arrives.
+       ``credit_return`` is registered in ``rob_drain_out`` on the take, and one more register anywhere in the loop
+       gives 8 beats in 9 cycles (410 Gb/s).
+     - ``rob_drain_arb`` counts ``credit_return`` as an available credit in that same cycle, as a gate on the
+       round-robin result.
+     - Closed. ``check workload rate`` (460.8 Gb/s, 1.0000 beats per cycle) in ``test=workload``, and ``check long
+       stalls`` and ``check drain_ready patterns`` (0 gaps) in ``test=backpressure``.
+   * - The allocator's register port answered in one ``clk`` cycle: address decode, the addressed tenant's counts,
+       the reserve check against the counts after that cycle's release and grant, and the count update. This was
+       the deepest logic path of the top.
+     - ``rob_alloc`` now works an access out over two cycles and registers its answer, and ``rob_apb_core_regs``
+       waits two more ``clk`` cycles for it before the acknowledge. The first cycle compares the write against
+       every step that the release and grant can still make, and the second only picks a result. An assertion in
+       ``rob_alloc`` compares the pick with a one-cycle reference in every simulation. The APB port sees a longer
+       wait, which the interface specification allows.
+     - Changed in the RTL. The timing of the new path after placement is not yet recorded.
+   * - ``ECC_INJECT`` reaches only data bits 0 and 1 of word 0. A single error is injected only at bit 0 and a
+       double error only at bits 0 and 1, so the decoder's correction of every other position of the 576-bit stored
+       word (check bits included) and every other double error are reached by no test through the ports.
+     - None in the RTL, because the injection is the specification's register. ``check ecc single`` and ``check ecc
+       double`` in ``test=errors`` cover the path from the register to ``drain_data``, ``drain_poison`` and the
+       counters.
+     - Open. The other decoder positions are untested.
    * - Hold across the slice edge at the fast corner and clock skew between the top's tree and the slices' trees
        were not part of the plan review. Sign-off times the top against the slice's Liberty, not flat.
      - Our flat timing script covers them.
      - Not yet run.
-   * - The output queue depth was not reviewed in detail. The plan derives 8 from the ``drain_ready`` loop, which
-       holds only if the arbiter spends a returned credit in the cycle it arrives.
-     - ``rob_drain_arb`` counts a returned credit as available in that cycle. ``test=backpressure`` and the drain
-       rate of ``test=workload`` cover the depth.
-     - Not yet run.
-   * - The ECC injection path was not reviewed.
-     - ``test=errors`` covers it.
-     - Not yet run.
+   * - The protocol models pick the lowest free slot instead of the tag's index, and the pipeline model is cut to
+       one tenant with one-entry queues. It also makes one link write that ``rob_link`` skips (an appended slot at
+       position 2 with no release), whose entry is never read.
+     - The plan lists what each model leaves out, in Protocol models.
+     - Open. Neither model has a make target or a recorded run, and no result of them is recorded.

@@ -34,6 +34,10 @@ either reset is held, because the registers behind the synchronizers are reset s
 transfer while the logic behind it is in reset: ``alloc_ready`` and ``drain_valid`` are low while the core is in
 reset, completions are dropped, and ``apb_pready`` is low while the APB interface is in reset.
 
+When a reset pin falls, the registers of its domain are reset at the next rising edge of that domain's clock. Up
+to that edge the outputs keep their values, and they take their reset values at it. A transfer at that edge
+belongs to the traffic that the reset discards.
+
 Allocation port
 ---------------
 
@@ -71,7 +75,8 @@ Allocation port
 A request is taken whenever ``alloc_ready`` is high, whatever tenant it names. If a request is taken in cycle c,
 the answer is on ``alloc_rsp_*`` in cycle c+2. After a request of n beats is taken, ``alloc_ready`` is low for
 the following n-1 cycles, so that allocation averages at most one slot per cycle. ``alloc_ready`` is also low
-while the core is in reset and during the quiet period that follows a core reset.
+while the core is in reset and during the quiet period that follows a core reset, and it is high at all other
+times.
 
 Admission counts slots and tags per tenant. Let S be the slots held by tenant T, G the tags it holds, R its
 reserve, C its cap, F the number of free tags, and U the sum over all tenants of max(0, reserve - tags held). A
@@ -84,14 +89,16 @@ request of n beats for T is granted when
 Otherwise it is refused and counted in ``ALLOC_REFUSED``. The rule keeps F >= U at all times, so a request within
 its tenant's reserve always finds a tag, and a tenant that stalls at its cap never blocks the port for the others.
 
-The counts used for a decision include every request granted before it. A slot is returned to the counts when it
-is released towards the drain port, and a tag when its last beat is released. Both happen inside the block at least
-6 cycles before the beat appears at ``drain_valid``, and any number of cycles before it while ``drain_ready`` is low.
-The counts see a release at most 3 cycles after it happens. A refused request may therefore be granted if it is
-sent again a few cycles later.
+The counts used for a decision include every request granted before it. A slot is returned to the counts when its
+beat is released towards the drain port, and a tag when the last beat of its request is released. A beat is
+released no earlier than 6 cycles after its completion was sampled and at least 6 cycles before it appears on
+``drain_valid``. Up to 8 released beats wait in the block while ``drain_ready`` is low, so the gap before they
+appear has no upper bound. The counts see a release at most 3 cycles after it happens. A refused request may
+therefore be granted if it is sent again a few cycles later.
 
-``alloc_room[T]`` is registered and is computed with the same rule for a four-beat request, counting the outcome of
-every request taken two or more cycles before. A request taken in the previous cycle is not counted yet. A value that the DMA engine registers is a cycle or
+``alloc_room[T]`` is registered and is computed with the same rule for a four-beat request. The value in cycle x
+counts the outcome of every request taken in cycle x-2 or earlier, and a request taken in cycle x-1 is not counted
+yet. It sees a release no later than the admission counts do. A value that the DMA engine registers is a cycle or
 two old, so a second request for the same tenant close behind the first can still be refused. ``alloc_room`` is
 zero while the core is in reset and during the quiet period.
 
@@ -130,9 +137,9 @@ A beat presented while ``rst_n`` is low is dropped without being counted. One pr
 ``rst_n`` rises is dropped and may or may not be counted in ``DROP_QUIET``.
 Each dropped beat increments exactly one counter, and a dropped beat never changes the data of any slot.
 
-Note that the duplicate check is kept per tag and beat offset, not per slot. A slot is freed as soon as its beat
-drains, while the tag stays live until the request's last beat drains, so the slot may already belong to another
-request when a late duplicate arrives. The duplicate is still dropped, because the tag's flag for that beat is set.
+Note that the duplicate check is kept per tag and beat offset and holds until the tag is granted again. A late
+duplicate of a beat that has already drained is still dropped while its tag is live, because the tag's flag for
+that beat is set.
 
 Once a request's last beat has been released, its tag is free and can be granted again. A late beat for the old
 request that arrives after the tag was granted again cannot be told from a beat of the new request, and is
@@ -256,14 +263,16 @@ through a handshake between the two clocks.
      - RO
      - APB
      - 0
-     - Bit 0 ``CORE_RESET``: ``rst_n`` is seen low. Bit 1 ``QUIET``: the quiet period is running.
+     - Bit 0 ``CORE_RESET``: ``rst_n`` is seen low. Bit 1 ``QUIET``: the quiet count is running. It reads 0
+       while ``CORE_RESET`` reads 1.
    * - 0x010
      - ``ECC_INJECT``
      - RW
      - core
      - 0
-     - Bits 1:0: 1 flips one data bit, 2 flips two data bits of the next accepted completion beat as it is stored.
-       Clears to 0 once used. Writing 3 is refused.
+     - Bits 1:0: 1 flips data bit 0 of word 0, and 2 flips data bits 0 and 1 of word 0, of the next accepted
+       completion beat as it is stored. That beat then drains corrected (1) or poisoned (2). Clears to 0 once
+       used. Writing 3 is refused.
    * - 0x014
      - ``TAGS``
      - RO
@@ -331,14 +340,18 @@ through a handshake between the two clocks.
      - 0
      - Bits 10:0 slots held by tenant T, bits 24:16 tags held.
 
+Bits outside a register's fields read as 0. On a write they are ignored, except in ``RESERVE[T]`` and ``CAP[T]``,
+which are described below. ``ECC_INJECT`` is judged on bits 1:0 alone, so 0x7 is refused and 0x5 writes 1. A write
+to ``CONTROL`` with bit 0 low has no effect.
+
 A write to a counter clears it, whatever the data. An event in the same cycle as the clear is counted after it,
 so the counter then reads 1.
 
-A write to ``RESERVE[T]`` is refused when the value, read as the whole 32-bit word, is above 256, when the sum of all reserves with the new value
-is above 256, or when it raises T's unused reserve and the free tags do not cover the rise at that moment, that is
-when F < U - max(0, R_old - G) + max(0, R_new - G). A write that lowers a reserve is always taken. The check uses
-the counts after any grant made in the same cycle. ``CAP[T]`` takes any value up to 1024, and a larger 32-bit word is refused. A cap below the reserve
-does not limit requests within the reserve.
+A write to ``RESERVE[T]`` is refused when the value, read as the whole 32-bit word, is above 256, when the sum of
+all reserves with the new value is above 256, or when it raises T's unused reserve and the free tags do not cover
+the rise at that moment, that is when F < U - max(0, R_old - G) + max(0, R_new - G). A write that lowers a reserve
+is always taken. The check uses the counts after any grant made in the same cycle. ``CAP[T]`` takes any value up to
+1024, and a larger 32-bit word is refused. A cap below the reserve does not limit requests within the reserve.
 
 Core reset
 ----------
@@ -346,15 +359,22 @@ Core reset
 A reset of ``clk`` alone, through ``rst_n``, empties every queue, list and counter of the core, frees every tag and
 slot, and returns reserves, caps and ``ECC_INJECT`` to their reset values. Beats in flight are lost without being
 drained. While ``rst_n`` is low, ``alloc_ready`` and ``drain_valid`` are low, completions are dropped without being
-counted, and an APB access to a core register ends with ``apb_pslverr``. The APB registers are not touched.
+counted, and an APB access to a core register ends with ``apb_pslverr``. The APB registers are not touched. An
+access to a core register whose first cycle is sampled at one of the first two ``pclk`` edges after ``rst_n`` rises
+may still end with ``apb_pslverr``, and a later one is answered normally.
 
 Host reads issued before the reset can still return, and their tags would be granted again, so the core then enters
 a quiet period in which ``alloc_ready`` stays low and every completion is dropped and counted in ``DROP_QUIET``. The
-quiet period lasts ``QUIET_LENGTH`` ``pclk`` cycles, counted from when the APB side sees ``rst_n`` high, or ends
-when software writes ``CONTROL.QUIET_END``. The count is compared with the current value of ``QUIET_LENGTH``, so
-writing a value at or below the cycles already counted ends the quiet period at once, and writing a larger value
-lengthens it. Core registers can be read and written during the quiet period.
-``alloc_ready`` rises within 10 ``clk`` cycles after the quiet period ends.
+quiet period lasts ``QUIET_LENGTH`` ``pclk`` cycles, counted from a start within 4 ``pclk`` cycles after ``rst_n``
+rises (a two-flop synchronizer and one register), or ends when software writes ``CONTROL.QUIET_END``. The count is
+compared with the current value of ``QUIET_LENGTH``, so writing a value at or below the cycles already counted ends
+the quiet period at once, and writing a larger value lengthens it. Core registers can be read and written during
+the quiet period.
+
+When the count reaches ``QUIET_LENGTH``, the period ends at that ``pclk`` edge and ``alloc_ready`` rises within 10
+``clk`` cycles after it. When software ends the period, with ``CONTROL.QUIET_END`` or a ``QUIET_LENGTH`` at or
+below the count, it ends inside that APB write, and ``alloc_ready`` rises within 10 ``clk`` cycles after the access
+ends. It can rise before ``apb_pready``.
 
 ``QUIET_LENGTH`` must cover the host's completion timeout. It returns to its maximum (about 168 ms) on an APB
 reset, so a reset of ``pclk`` can only lengthen the protection. Software that wants a shorter period must write
@@ -383,15 +403,17 @@ Requests that meet on one resource
 
    * - Case
      - Outcome
-   * - A completion for a tag that arrives before the ``alloc_rsp_valid`` that grants the tag
-     - It may see the tag as free and be dropped. From the cycle after ``alloc_rsp_valid`` on, the tag is live.
+   * - A completion for a free tag sampled before or in the same cycle as the ``alloc_rsp_valid`` that grants it
+     - It is dropped and counted in ``DROP_FREE_TAG``. A beat sampled in the cycle after ``alloc_rsp_valid`` or
+       later finds the tag live.
    * - Two beats with the same tag and offset
      - The first is accepted, later ones are dropped as duplicates, however close together.
    * - A completion and a drain read of the same data slice in one cycle
      - The read goes first, and the write waits in the slice's staging queue. No order or data changes.
    * - Completions to one slice in several cycles while the drain keeps reading it
-     - The drain skips that slice only in a cycle in which the staging queue is full and another write arrives.
-       It also skips a tenant whose next link fetch needs a link memory that is busy with a forced write.
+     - The staging queue of each slice holds 3 beats. The drain skips that slice only in a cycle in which its
+       staging queue is full and another write arrives. It also skips a tenant whose next link fetch needs a link
+       memory that is busy with a forced write.
    * - A tag or slot freed and requested in the same cycle
      - Either order. A freed tag or slot may be granted from the next cycle on.
    * - A counter event and a write that clears the counter in the same cycle
@@ -400,7 +422,8 @@ Requests that meet on one resource
      - The grant uses the old reserve, and the write is checked against the counts after the grant.
    * - An ``ECC_INJECT`` write and an accepted beat in the same core cycle
      - The write reaches the core through the clock-crossing handshake and takes effect in one core cycle. A beat
-       accepted in that cycle is stored without the flip, and the flip goes to the next accepted beat.
+       accepted in that cycle takes the value that was pending before the write (none, unless an earlier write is
+       still unused), and the written value goes to the next accepted beat.
    * - A core reset during an APB access to a core register
      - The access ends with ``apb_pslverr``. A write may or may not have taken effect before the reset.
 

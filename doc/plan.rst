@@ -40,7 +40,7 @@ Slots, tags and order
 ---------------------
 
 A slot holds one beat. Its 10-bit number gives the slice in bits 1:0 and the index inside the slice in bits 9:2.
-A request of n beats takes one tag and n slots, and beat b of the request goes to the slot that the allocator
+A request of n beats takes one tag g and n slots, and beat b of the request goes to the slot that the allocator
 wrote into the tag's table entry for b.
 
 Every tenant walks the slices. The allocator remembers, for each tenant, the slice that follows its last slot, and
@@ -48,11 +48,21 @@ gives beat b of the next request a slot in slice (s + b) mod 4. For example, if 
 2, its next 3-beat request gets slots in slices 3, 0 and 1, and the request after that starts in slice 2. Three
 things follow, and the design leans on all of them:
 
-* A request never holds two slots in one slice, so a slice holds at most one live slot per live tag. A slice's
-  256 slots are therefore never all taken while a tag is free, and slot allocation never waits.
+* A request never holds two slots in one slice, so a tag holds at most one slot in each slice.
 * Consecutive slots of one tenant are in consecutive slices, so the slot two places after slot X is always in
   slice (X + 2) mod 4. Link entries use this.
 * The link writes of one allocation fall in four different link memories.
+
+Because a tag holds at most one slot per slice, the slot's index inside its slice is simply the tag: beat b of tag g
+is stored at index g of slice (s + b) mod 4. Slot (slice k, index g) can only ever belong to tag g, and it is unused
+whenever tag g is free or its request does not reach slice k, so two live requests never meet on a slot and
+allocation never searches for one. This replaced the four 256-bit free-slot bitmaps, their find-first searches and
+the free index held ready for each slice (1,024 flops and the logic around them). The tag table still carries a slot
+index per beat, now equal to the tag, so ``rob_comp_in`` resolves a beat exactly as before. A link entry no longer
+needs a slot index of its own and holds only the tag and last flag of the slot it names.
+
+For example, tag 9 granted to tenant 7 for 3 beats starting in slice 3 holds slots (3, 9), (0, 9) and (1, 9). Slot
+(2, 9) stays unused until tag 9 is freed and granted again to a request that reaches slice 2.
 
 Each tenant's slots form an order list in allocation order. In every cycle the drain releases the head slot of
 one tenant, and the last beat of a request also frees its tag.
@@ -140,9 +150,9 @@ Units
      - Two ``fakeregfile_128x64`` behind ``rob_regfile_128x64``.
    * - ``rob_alloc``
      - north band, west
-     - Reserves, caps, slots and tags held per tenant, free-tag count and unused-reserve sum, tag free bitmap with
-       the next free tag ready, the four free-slot bitmaps with a free index ready for each, tag table writes, and
-       the allocation port registers.
+     - Reserves and caps, each tenant's headrooms (reserve and cap less the slots held, reserve less the tags
+       held), free-tag count and its slack over the unused-reserve sum, tag free bitmap with the next free tag
+       ready, tag table writes, and the allocation port registers.
    * - ``rob_apb_regs``
      - north band, centre
      - APB slave, ``ID``, ``CONTROL``, ``QUIET_LENGTH``, ``STATUS`` and the quiet counter in ``pclk``, the handshake
@@ -186,20 +196,22 @@ Memories
    * - Link memory
      - ``fakeram7_256x32``, one per slice
      - 4
-     - Indexed by the index of slot X in that slice. Holds the slot two places after X in X's list: its index
-       (8 bits), its tag (8 bits) and its last flag. 17 of 32 bits are used. Its slice is X's plus 2.
+     - Indexed by the index of slot X in that slice, which is X's tag. Holds the slot two places after X in X's
+       list: its tag (8 bits), which is also its index, and its last flag. 9 of 32 bits are used. Its slice is
+       X's plus 2.
    * - Tag table
      - ``fakeregfile_128x64`` (1R1W)
      - 2
      - Table k holds the tags with bit 7 equal to k, at address tag[6:0]. 40 of 64 bits: tenant [3:0], length
-       minus one [5:4], first slice [7:6], slot index of beat b at [15+8b:8+8b].
+       minus one [5:4], first slice [7:6], slot index of beat b at [15+8b:8+8b] (equal to the tag, 0 for beats
+       beyond the length).
 
 The code is a Hsiao (72,64) SEC-DED code. Every column has odd weight, so a single error gives an odd syndrome and
 a double error an even one without an overall parity bit. A double error in any word poisons the beat.
 
 The tag table is written once per grant and read once per completion, which is why it is two-port. The link
-memories see one write per allocated slot (at most one per cycle on average over the four) and one head fetch
-per released slot, about two accesses per cycle over four single-port memories.
+memories see at most one write per allocated slot (at most one per cycle on average over the four) and one head
+fetch per released slot, about two accesses per cycle over four single-port memories.
 
 
 Completion path
@@ -243,12 +255,16 @@ sampled at edge c is written into its slice at edge c+5.
      - Encode, then the SRAM write, or a push into the staging queue. Edge 0 of the drain budget.
 
 A beat one cycle behind an identical (tag, beat) read its flag before that flag was set, so the resolve stage
-also compares it with the beat that set a flag in the cycle before.
+also compares it with the beat that set a flag in the cycle before. A beat that passes the quiet and live checks
+sets its flag whatever its offset. An offset beyond the length is dropped as out of range first, so that flag is
+never read, and setting it anyway keeps the table read out of the path to the 1,024 flag enables.
 
 The duplicate check is kept per tag and beat, not per slot. A slot is freed as soon as its beat drains, while the
-tag stays live until the request's last beat drains, so a late duplicate of an early beat can name a slot that
-already belongs to another tenant. The flag of (tag, beat) is still set and the duplicate is dropped. The four
-flags of a tag are cleared when the tag is granted again (*Tinsnips-ROB design review*, S1).
+tag stays live until the request's last beat drains. With the slot index equal to the tag, the drained slot stays
+unused until the tag is granted again, so a late duplicate can no longer land in another tenant's slot. It would
+still write the drained slot and set its ready flag, and the tag's next request would find that flag already set.
+The flag of (tag, beat) drops the duplicate instead. The four flags of a tag are cleared when the tag is granted
+again (*Tinsnips-ROB design review*, S1).
 
 
 Drain path
@@ -352,14 +368,14 @@ Order lists
 -----------
 
 The link entry of slot X names the slot two places after it, not the next one (*Tinsnips-ROB design review*, S3).
-Each tenant keeps three head registers, H, N1 and N2, for the first three slots of its list, each with its slot,
-tag, last flag and ready bit, plus the tail T, the slot before it T1, and the list length L.
+Each tenant keeps three head registers, H, N1 and N2, for the first three slots of its list, each with its slot
+(whose index is its tag), last flag and ready bit, plus the tail T, the slot before it T1, and the list length L.
 
-When H is released, H takes N1, N1 takes N2, and N2 is fetched as the link entry of the old N1, which names the
-slot at position 3. The fetch address is the N1 register, the data returns in the next cycle, and it is needed
-only two releases later. With one-ahead links, the fetch after a release would need the address straight from the
-SRAM output of the previous fetch, and a single tenant could release only every other cycle. A fetch is made only
-when L is at least 4.
+When H is released, H takes N1, N1 takes N2, and N2 is fetched as the link entry of the old N1, which names the slot
+at position 3. The fetch address is the N1 register (or the landing register described below, when the entry landed
+in N1 in the cycle before), the data returns in the next cycle, and it is needed only two releases later. With
+one-ahead links, the fetch after a release would need the address straight from the SRAM output of the previous
+fetch, and a single tenant could release only every other cycle. A fetch is made only when L is at least 4.
 
 For tenant 5 with slots a, b, c, d, e in slices 0, 1, 2, 3, 0:
 
@@ -383,15 +399,23 @@ For tenant 5 with slots a, b, c, d, e in slices 0, 1, 2, 3, 0:
      - d, e, ...
      - link entry of d in slice 3's memory
 
-A fetched slot's ready bit is looked up in the 1024 slot-ready flags in the cycle after the fetch data is
-registered, which is still before the slot reaches H. The ready bits in H, N1 and N2 are also set when the
-tenant's beat is written, by comparing the written slot with the three pointers. The ready test in the grant cycle
-is then a register read.
+A fetched entry spends one cycle in a landing register, standing in for N1 or N2, and its ready bit is looked up
+in the 1024 slot-ready flags in two steps. In the cycle the entry returns from the link memory, the arbiter keeps
+the 16 flags that share its slice and the high half of its index. In the next cycle, while the entry waits in the
+landing register, the low half of the index picks one of them, and a write in the return cycle is caught by
+comparing it with the slot. Both steps come before the slot reaches H. The ready bits in H, N1 and N2 are also set
+when the tenant's beat is written, by comparing the written slot with the three pointers. The ready test in the
+grant cycle is then a register read.
 
-An append of slot Z at position L (counted after any release in the same cycle) writes Z into the link entry of
-the slot at position L-2, when L is at least 2. If Z lands at position 0, 1 or 2 it is loaded straight into H,
-N1 or N2, because no later fetch will read it, or a fetch in flight may already have read the old entry
-(*Design review of the architecture plan*, R3).
+Appended slots are loaded straight into H, N1 or N2 when they land at position 0, 1 or 2, counted after any
+release in the same cycle. No later fetch will read them there, and a fetch in flight may already have read the
+old entry (*Design review of the architecture plan*, R3). The link entry that names appended slot Z sits at the
+slot two places before it, which is T1, T or an earlier slot of the same append. It is written, through the
+write queue, when Z's position counted before this cycle's release is 3 or more, that is when the slot that holds
+the entry is not H. If a release in the same cycle moves Z to position 2, Z is also loaded into N2, and the
+written entry belongs to the new H and is never read. For example, tenant 5 with L = 2 (a, b) appends c and d in
+one cycle without a release. Slot c lands in N2 with no link write, and d goes to the entry of b. With a release
+of a in the same cycle, c lands in N1 and d in N2, and the entry of b is written but never read.
 
 
 One-cycle loops
@@ -403,16 +427,25 @@ arrive back to back.
 Grant and head advance. In one cycle the arbiter takes the ready bit of every tenant's H, masks out tenants that
 have no output-queue credit, whose slice is held back by its staging shadow, or whose fetch needs a link memory
 whose write queue is full, picks one by round robin, and shifts that tenant's H, N1 and N2. The ready bit of the
-new H is already in N1's register, so the next cycle's test needs no lookup.
+new H is already in N1's register, so the next cycle's test needs no lookup. The masks come from flops: each
+tenant's fetch mask is registered from the next window and queue counts, and ``rob_comp_in`` keeps a one-hot
+copy of the resolved beat's slice in flops of its own for the staging test. The round robin is one 32-bit
+find-first over the tenants above the last grant followed by all tenants. The credit test is the same for every
+tenant, so it gates the result of the search instead of entering it.
 
-Admission. The counts that a grant changes (slots and tags held by the tenant, free tags and the unused-reserve
-sum) feed the next cycle's decision directly. Releases reach the counts a few cycles later, which is allowed.
+Admission. ``rob_alloc`` keeps, per tenant, the headrooms R - S and C - S and the value R - G (the unused reserve
+when positive), and one slack F - U for the whole block. Every tenant's fit for the request length is worked out
+from its own registers, so the decision is one AND-OR over the one-hot tenant select, and the grant's updates to the
+headrooms and the slack are ready before the grant selects them. A grant therefore reaches the next cycle's decision
+directly. A release comes from the arbiter's grant register, sets the tag's free bit at the end of that cycle, and
+reaches the counts one cycle after the bitmap, so that every tag the counts call free already has a prepared choice.
+A decision 3 cycles after the grant that released a beat counts it.
 
 
 Write queues
 ------------
 
-Each link memory has a write queue of 16 entries (``LINK_QUEUE_DEPTH``), each holding an address and a 17-bit
+Each link memory has a write queue of 16 entries (``LINK_QUEUE_DEPTH``), each holding an 8-bit address and a 9-bit
 entry. A fetch reads forward from the queue, so it always sees the newest entry. A fetch takes the port first.
 When the queue is full, its oldest write takes the port and the arbiter masks the tenants whose fetch would need
 that memory in that cycle.
@@ -424,16 +457,27 @@ Sixteen entries hold them all, and they retire while the round robin works throu
 entries, writes would take the port from fetches, and the drain would lose those cycles.
 
 
-Free slots and tags
--------------------
+Tags
+----
 
-Free slots are kept in flops, one 256-bit bitmap per slice, with the next free index found by a find-first-set and
-held ready in a register. A 4-beat request takes one slot from each slice in one cycle. Because the free lists
-are bitmaps, the link memories carry only link writes and head fetches.
+There are no free-slot lists, because a tag brings its slots with it. The link memories carry only link writes and
+head fetches.
 
-Free tags are a 256-bit bitmap with the next free tag held ready. ``tag_live`` is its complement, used by
-``rob_comp_in`` for the live check. After an n-beat request, ``alloc_ready`` is low for n-1 cycles, so allocation
-averages at most one slot per cycle and matches the drain.
+Free tags are a 256-bit bitmap. The next free tag is found one cycle ahead by a find-first over the bitmap, with the
+prepared choice and the tag taken in the last cycle masked out, and held ready in a register, so a grant only
+takes it. After an n-beat request, ``alloc_ready`` is low for n-1 cycles, so allocation averages at most one slot
+per cycle and matches the drain.
+
+``tag_live`` goes to ``rob_comp_in`` for the live check. It is the complement of the free bitmap, with the tag
+granted two cycles before masked off. A request taken in cycle c is decided in c+1 and answered on
+``alloc_rsp_valid`` in c+2, and its tag's free bit is cleared at the end of c+2. The mask keeps the tag looking
+free in c+3, when the check stage reads ``tag_live`` for a beat sampled together with ``alloc_rsp_valid``, so that
+beat is dropped, as the interface specification states. A beat sampled one cycle later finds the tag live.
+
+``alloc_room`` is registered from the counts after the current cycle's release and grant. Each tenant's bit is
+worked out for each of its count candidates before the grant picks one, like the decision itself. The bit seen in
+cycle x therefore counts every request taken in cycle x-2 or earlier, but not one taken in x-1, which is decided
+in x.
 
 
 Output queue
@@ -441,7 +485,8 @@ Output queue
 
 The output queue holds ``OUTPUT_QUEUE_DEPTH`` = 8 beats of 518 bits (data, tenant, last, poison), counting the port
 register, so it is 7 entries behind the port register. The arbiter spends a credit on each grant, and
-``rob_drain_out`` returns one, registered, for each beat taken at the port.
+``rob_drain_out`` returns one for each beat taken at the port. ``credit_return`` is a pulse registered on the take,
+so it is high in the cycle after it.
 
 The depth is the length of the loop from ``drain_ready`` back to the arbiter. A credit spent at edge 1 brings its
 beat to the port register at edge 7. If ``drain_ready`` is high, the beat is taken at edge 8, the credit comes
@@ -451,6 +496,11 @@ beat already has its place, so nothing is lost, and when it rises the 8 queued b
 returns with no gap. The arbiter must therefore be able to spend a returned credit in the cycle it arrives. A
 loop one cycle longer would give 8 beats in 9 cycles (410 Gb/s).
 
+``rob_drain_arb`` therefore treats a credit as available when its registered count is nonzero or
+``credit_return`` is high, and both next counts (count plus return, and that less one) are ready before the grant
+picks one. The credit test is the same for every tenant, so it gates the result of the round-robin search instead
+of entering it, and the pulse from the south-east corner has the whole search time to arrive.
+
 ``drain_ready`` drives the port register's clock gate and the queue pointers directly. It has 578 ps after its
 input delay for that, which needs the port registers and the queue in one corner.
 
@@ -458,48 +508,149 @@ input delay for that, which needs the port registers and the queue in one corner
 Staging depth
 -------------
 
-``STAGING_DEPTH`` is 2 or 3, planned at 3. An entry is 584 flops with its own clock gate, and the head select is
-one AND-OR cell per bit whose size grows with the depth. Going from 3 to 2 saves about 600 cells and 200
-um\ :sup:`2` per slice (estimate). We keep 3 unless the first synthesis of the slice at depth 3 is above its
-estimate of 23,000 cells, and then set 2. The drain rate holds at either depth.
+``STAGING_DEPTH`` is 3. An entry is 584 flops with its own clock gate, and the head select is one AND-OR cell per
+bit whose size grows with the depth. The rule was to keep 3 unless the first synthesis of the slice at depth 3
+came out above its estimate of 23,000 cells. It came out at about half of that:
+
+.. list-table:: Slice synthesis (``make rob_slice-synth`` and ``make rob_slice-depth2``, ``synth_cells.txt``)
+   :header-rows: 1
+
+   * - ``STAGING_DEPTH``
+     - Cells
+     - Buffers and ties aside
+     - Flops
+   * - 3
+     - 11,963
+     - 11,461
+     - 3,386
+   * - 2
+     - 11,528
+     - 10,993
+     - 2,799
+
+Depth 2 would save 435 cells and 587 flops per slice, which the slice does not need. Depth 3 lets three
+consecutive writes to the slice being read pass without holding back a read, one more than depth 2. The drain
+rate holds at either depth. The arbiter's staging shadow is built with the same depth, so the top's
+``STAGING_DEPTH`` must equal the slice's own default, and the slice is hardened with it.
+
+
+Protocol models
+---------------
+
+The ordering rules are model-checked with two Murphi models in ``model/``, which Rumur compiles and runs outside
+CI.
+
+``rob_messages.m`` models the messages between allocation, completions, the drain and the counts, with no timing.
+Every slot grant, beat write, slot release and tag free is checked against the state of the slot or tag it
+reaches, and a message that the state does not expect is an error (a second write, a write into another request's
+slot, a release of a slot that was never written, a free of a tag the tenant does not hold). Releases reach the
+counts through a queue of two notices, so decisions are made on late counts as they are in the block. The model
+checks that the free tags cover the unused reserves, that every counted tag covers a counted slot, that a request
+within its reserve is never refused, that each tenant drains in allocation order with the data of its own beat,
+and that a state that is not fully drained can always make progress. Its size is 2 tenants, 3 tags, 4 slices of 3
+slots, requests of 1 or 2 beats with offsets up to 2 (so beats beyond the length occur), tenant 0 capped at 2
+slots, and reserve writes of 0 to 3.
+
+``rob_pipeline.m`` models the ordering core cycle by cycle, with one rule per ``clk`` cycle that takes any mix of a
+request, a completion beat and a grant. It holds the tag table, the received flags, the slot owners and slot-ready
+flags, H, N1, N2, T and T1, the link memories with their write queues, the check, resolved and carry stages, the
+slice ports with their staging queues, and the staging shadows. Its stalls and bypasses are the ones this plan
+states: the SRAM port order (read, staged write, new write), the hold rule of the staging shadow, the fetch mask
+for a full write queue, forwarding from the write queue, the direct loads into H, N1 and N2, the two-step ready
+lookup, and the comparisons with the cycle's write events. It checks order, data, the shadow against the slice,
+the ready flags against the writes, stale link entries, queue overflows, the reserve rule and deadlock. Its size
+is 1 tenant, 2 tags, 4 slices of 2 slots, requests of 1 or 2 beats, lists of up to 4 slots and a reserve of 1.
+The write queue and the staging queue are 1 entry deep, so that full queues are reached at this size.
+
+The models leave out the following:
+
+* Both pick the lowest free slot in each slice rather than the slot index equal to the tag. That rule rests on the
+  argument in Slots, tags and order and on the testbench.
+* The pipeline model has one tenant, so the round robin, the output-queue credits and two tenants meeting on one
+  link memory or slice are not in it. The depths of 16 and 3 are represented by 1.
+* In the pipeline model a release reaches the counts one cycle after the grant, one cycle sooner than in
+  ``rob_alloc``. The message model covers late counts in general.
+* The pipeline model offers beats only for live tags within their length, and duplicates only while the first copy
+  is still in the check stages. Drops for a free tag or a beat beyond the length are in the message model only.
+* The pipeline model writes a link entry whenever the appended slot's position after the release is 2 or more.
+  ``rob_link`` skips the one write at position 2 with no release, whose entry is never read.
+* Neither model has the quiet period, the resets, the APB crossing, ECC, ``alloc_room`` or beat data beyond a
+  (tag, beat) token.
+
+Neither model has a make target or a recorded run yet, so no state counts or results are given here, and no
+counterexample has been turned into a test.
 
 
 Sizes
 -----
 
-.. list-table:: Registers at the top (estimate, from the units above)
+The ``cells`` setting of each level is twice its first estimate (46,000 for the slice, 36,000 for the top), and
+sign-off lets the synthesized netlist reach 1.5 times the setting with buffers and ties aside, that is 69,000 for
+the slice and 54,000 for the top. The first synthesis of the top is below, and that of the slice is under Staging
+depth.
+
+.. list-table:: Top synthesis by unit (``make tinsnips_rob-synth``, ``synth_stat.txt`` and ``synth_cells.txt``)
    :header-rows: 1
 
    * - Unit
+     - Flops planned
      - Flops
+     - Cells, buffers and ties aside
      - Largest parts
    * - ``rob_comp_in``
      - 3,100
+     - 3,146
+     - 9,852
      - four 512-bit data stages, received flags 1,024
    * - ``rob_alloc``
      - 2,100
-     - free-slot bitmaps 1,024, tag bitmap 256, per-tenant counts and settings 640
+     - 1,369
+     - 10,179
+     - tag bitmap 256, per-tenant headrooms and settings
    * - ``rob_link``
      - 3,200
-     - write queues 4 x 16 x 26, head and tail registers 16 x 96
+     - 2,427
+     - 15,954
+     - write queues 4 x 16 x 17, head and tail registers of 16 tenants
    * - ``rob_drain_arb``
      - 1,100
+     - 1,224
+     - 6,358
      - slot-ready flags 1,024
    * - ``rob_drain_out``
      - 4,700
+     - 4,708
+     - 8,702
      - output queue 7 x 518, port and return registers
    * - ``rob_apb_regs``
      - 300
+     - 333
+     - 1,576
      - counters, quiet length and count, handshake
+   * - ``rob_tag_table`` and top glue
+     -
+     - 7
+     - 104
+     -
    * - Total
      - 14,500
+     - 13,214
+     - 52,725
      -
 
-The first estimate of 18,000 cells at the top went with a count of about 9,600 flops. The received flags, the
-free-slot bitmaps, the longer write queues and the third head register add about 5,000, so we expect 25,000 to
-35,000 cells at the top and about 120,000 in all. The ``cells`` setting of each level is twice its first estimate
-(46,000 for the slice, 36,000 for the top), and sign-off lets synthesis reach 1.5 times the setting. The first
-synthesis decides, and the planned sizes are corrected from it.
+With buffers and ties the top has 60,195 cells. The top comes out at 52,725 cells against the ceiling of 54,000, so
+it is within 1,300 cells of what sign-off allows. The plan's estimate of 18,000 was made before the second review
+and did not include its fixes (the received flags, the longer write queues and the third head register), nor the
+ordering core's per-tenant state. That state is where the cells go: every tenant's three head registers are compared
+with the four slices' write events and shifted or loaded by grants and appends, every tenant's fit and
+``alloc_room`` bit are worked out for each count candidate ahead of the grant, and the 1,024 slot-ready flags have
+their own set and clear decoders. ``rob_link``, ``rob_alloc`` and ``rob_drain_arb`` hold 32,491 of the cells for
+5,020 flops. The flop count itself came in below the plan, because slot index equal to the tag removed the free-slot
+bitmaps and shortened the link entries. The setting is one of the specification's limits and is not raised, so any
+growth of the ordering core has to be paid for inside the top.
+
+The slice is at 11,461 cells against its ceiling of 69,000, and the four slices and the top together come to
+98,569 cells before placement. Sign-off's size check has not been run on either level yet.
 
 
 Clocks, resets and modes
@@ -526,6 +677,15 @@ through a four-phase request and acknowledge with ``rob_sync`` on each side, and
 ``rst_n`` into ``pclk``. The address and data are held stable by the handshake. Every crossing, and every path
 from an asynchronous reset pin, has a ``set_max_delay -ignore_clock_latency`` bound with
 ``set_false_path -hold``.
+
+On the core side an access to an allocator register is worked out over two ``clk`` cycles, and its answer is
+registered one cycle later. In the first cycle ``rob_alloc`` works out everything that depends on the addressed
+tenant's counts as they stand: the new headrooms R' - S, C' - S and R' - G, and the reserve check compared against
+every small step that releases and grants can still make to the slack and to G. It also notes the step that this
+cycle's release and grant make. In the second cycle the write takes effect. Its check then only picks one of the
+stored comparisons by this cycle's release and grant, for either outcome of the grant, so it still uses the counts
+after any grant of that cycle. An access to a core register already spans several ``pclk`` periods, and the
+interface specification fixes no count of them, so the extra ``clk`` cycle changes nothing at the APB port.
 
 The top's clock tree drives its own registers, its six SRAMs and the ``clk`` pins of the four slices. Each slice
 builds its own tree in its own run. The paths across the slice edge are register to register and get 667 ps of
@@ -812,7 +972,9 @@ Cell power comes from the workload run on the final netlist and is added to thes
 Measured figures
 ----------------
 
-The figures in this document are estimates unless a run is named. This table is filled from recorded runs.
+The figures in this document are estimates unless a run is named. This table is filled from recorded runs. Cell
+counts are given in all and, in parentheses, with buffers and ties aside. The bench figures come from
+``signoff run signoff/tinsnips_rob.toml --only design,bench``, in which all eight runs printed ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -822,13 +984,13 @@ The figures in this document are estimates unless a run is named. This table is 
      - Measured (run)
    * - Slice cells, ``STAGING_DEPTH`` 3
      - 23,000
-     - *to be added*
+     - 11,963 (11,461), ``make rob_slice-synth``
    * - Slice cells, ``STAGING_DEPTH`` 2
      - 22,400
-     - *to be added*
+     - 11,528 (10,993), ``make rob_slice-depth2``
    * - Top cells
-     - 25,000 to 35,000
-     - *to be added*
+     - 18,000, raised to 25,000 to 35,000
+     - 60,195 (52,725), ``make tinsnips_rob-synth``
    * - Slice cell area and outline at RTL freeze
      - 2,740 um\ :sup:`2`, 100 x 180 um
      - *to be added*
@@ -840,10 +1002,10 @@ The figures in this document are estimates unless a run is named. This table is 
      - *to be added*
    * - Drain rate, ``FIGURE drain_gbps`` of ``test=workload``
      - 460 Gb/s
-     - *to be added*
+     - 460.8 Gb/s, 1.0000 beats per cycle over 10,941 cycles
    * - Head latency from ``comp_valid`` to ``drain_valid``, ``FIGURE head_latency_cycles`` of ``test=backpressure``
      - 13 cycles
-     - *to be added*
+     - 13 cycles, one- and four-beat requests of eight tenants
    * - Power, slice and top
      - macros as above
      - *to be added*
@@ -852,4 +1014,4 @@ The figures in this document are estimates unless a run is named. This table is 
      - *to be added*
    * - SLVT share of cells
      - at most 32%
-     - *to be added*
+     - 4.2% (slice) and 8.7% (top) after synthesis, same runs as the cell counts. The final share is to be added.
