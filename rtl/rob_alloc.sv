@@ -23,6 +23,7 @@ module rob_alloc (
 
   output logic             append_valid,
   output logic [3:0]       append_tenant,
+  output logic [15:0]      append_select,
   output logic [1:0]       append_len,
   output logic [1:0]       append_first_slice,
   output logic [3:0][7:0]  append_index,
@@ -100,9 +101,7 @@ module rob_alloc (
   logic [11:0]        request_cap_room;
   logic [9:0]         request_tag_room;
   logic [1:0]         first_slice;
-  logic               within_reserve;
-  logic               within_cap;
-  logic               has_unused;
+  logic [15:0]        tenant_fits;
   logic               grant;
 
   // Count updates, worked out before the grant is known
@@ -125,7 +124,6 @@ module rob_alloc (
   logic [8:0]         addressed_reserve;
   logic [10:0]        addressed_cap;
   logic [11:0]        addressed_reserve_room;
-  logic [11:0]        addressed_cap_room;
   logic [9:0]         addressed_tag_room;
   logic               is_tags;
   logic               is_reserve;
@@ -133,6 +131,31 @@ module rob_alloc (
   logic               is_usage;
   logic               reserve_accept;
   logic               cap_accept;
+  logic [1:0]         tag_ok;
+  logic               access_reserve_write;
+  logic               access_cap_write;
+  logic [11:0]        access_room_written;
+  logic [11:0]        access_cap_room_written;
+  logic [9:0]         access_tag_room_written;
+  logic [9:0]         access_tag_room;
+  logic [4:0]         access_raise_above;
+  logic [8:0]         access_tags_above;
+  logic [3:0]         access_room_step;
+  logic [1:0]         access_tag_step;
+  logic [1:0]         access_slack_step;
+  logic               check_write;
+  logic               check_read;
+  logic               check_reserve_write;
+  logic               check_cap_write;
+  logic [11:0]        check_room_written;
+  logic [11:0]        check_cap_room_written;
+  logic [9:0]         check_tag_room_written;
+  logic [9:0]         check_tag_room;
+  logic [4:0]         check_raise_above;
+  logic [8:0]         check_tags_above;
+  logic [3:0]         check_room_step;
+  logic [1:0]         check_tag_step;
+  logic [1:0]         check_slack_step;
   logic [8:0]         reserve_sum_written;
   logic [1:0][11:0]   reserve_room_written;
   logic [1:0][9:0]    tag_room_written;
@@ -186,10 +209,19 @@ module rob_alloc (
     end
   end
 
-  assign within_reserve = at_least(request_reserve_room, int'(beats));
-  assign within_cap = at_least(request_cap_room, int'(beats));
-  assign has_unused = !request_tag_room[9] && request_tag_room != 10'd0;
-  assign grant = request_valid && (within_reserve || (within_cap && (has_unused || slack != 9'd0)));
+  // Every tenant's fit for the request length comes from its own registers, so the grant is
+  // one AND-OR over the request select rather than a compare behind the count mux
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      logic has_unused;
+
+      has_unused = !tag_room[t][9] && tag_room[t] != 10'd0;
+      tenant_fits[t] = at_least(reserve_room[t], int'(beats))
+                       || (at_least(cap_room[t], int'(beats)) && (has_unused || slack != 9'd0));
+    end
+  end
+
+  assign grant = request_valid && |(request_select & tenant_fits);
 
   // Answer, append and table write
   always_ff @(posedge clk) begin
@@ -200,6 +232,7 @@ module rob_alloc (
       alloc_refused <= 1'b0;
       append_valid <= 1'b0;
       append_tenant <= '0;
+      append_select <= '0;
       append_len <= '0;
       append_first_slice <= '0;
       append_index <= '0;
@@ -214,6 +247,7 @@ module rob_alloc (
 
       append_valid <= grant;
       append_tenant <= request_tenant;
+      append_select <= grant ? request_select : 16'd0;
       append_len <= request_len;
       append_first_slice <= first_slice;
       append_tag <= tag_choice;
@@ -310,7 +344,6 @@ module rob_alloc (
     addressed_reserve = '0;
     addressed_cap = '0;
     addressed_reserve_room = '0;
-    addressed_cap_room = '0;
     addressed_tag_room = '0;
     for (int t = 0; t < 16; t++) begin
       if (counted_select[t]) begin
@@ -322,7 +355,6 @@ module rob_alloc (
         addressed_reserve = addressed_reserve | reserve[t];
         addressed_cap = addressed_cap | cap[t];
         addressed_reserve_room = addressed_reserve_room | reserve_room[t];
-        addressed_cap_room = addressed_cap_room | cap_room[t];
         addressed_tag_room = addressed_tag_room | tag_room[t];
       end
     end
@@ -359,74 +391,132 @@ module rob_alloc (
   assign is_cap = reg_address[11:6] == CAP_BLOCK;
   assign is_usage = reg_address[11:6] == USAGE_BLOCK;
 
-  // Reserve and cap writes. A raise of R to R' is taken when the slack after the release and
-  // the grant covers max(R', G) - max(R, G), which holds exactly when R' - R or R' - G is at
-  // most that slack. Both sides are worked out for either outcome of the grant.
+  // Register port. An access is worked out over two cycles. In its first cycle we take
+  // everything that depends on the addressed tenant's counts as they stand, and we note how
+  // this cycle's release and grant move them. In the second cycle only this cycle's release
+  // and grant remain, and each of them moves a count by a small step, so the write check is
+  // a pick among precomputed comparisons and the new counts are one short addition.
+  //
+  // A raise of R to R' is taken when the slack after the release and the grant covers
+  // max(R', G) - max(R, G), which holds exactly when R' - R or R' - G is at most that slack.
   always_comb begin
-    logic [8:0]  old_reserve;
     logic [8:0]  new_reserve;
-    logic [10:0] old_cap;
-    logic        in_range;
-    logic        sum_ok;
-    logic        counted_here;
-    logic        request_here;
+    logic [11:0] slots_held;
+    logic [11:0] tags_held;
     logic [11:0] raise;
     logic [11:0] above_tags;
-    logic [11:0] reserve_delta;
-    logic [11:0] cap_delta;
-    logic [1:0]  tag_ok;
+    logic        sum_ok;
+    logic        addressed_counted;
+    logic        addressed_requested;
 
-    old_reserve = addressed_reserve;
     new_reserve = reg_write_data[8:0];
-    old_cap = addressed_cap;
-    in_range = reg_write_data <= 32'd256;
-    reserve_sum_written = reserve_sum - old_reserve + new_reserve;
-    sum_ok = 10'(reserve_sum) - 10'(old_reserve) + 10'(new_reserve) <= 10'd256;
-    counted_here = counted_tag && |(counted_select & reg_select);
-    request_here = |(request_select & reg_select);
+    slots_held = 12'(addressed_reserve) - addressed_reserve_room;
+    tags_held = 12'(addressed_reserve) - 12'(signed'(addressed_tag_room));
+    sum_ok = 10'(reserve_sum) - 10'(addressed_reserve) + 10'(new_reserve) <= 10'd256;
 
-    // Each difference against the registered slack, corrected below by the small changes
-    // of this cycle's release and grant
-    raise = 12'(new_reserve) - 12'(old_reserve) - 12'(slack);
-    above_tags = raise + 12'(signed'(addressed_tag_room));
-    reserve_delta = 12'(new_reserve) - 12'(old_reserve);
-    cap_delta = 12'(reg_write_data[10:0]) - 12'(old_cap);
+    access_reserve_write = reg_write && is_reserve && reg_write_data <= 32'd256 && sum_ok;
+    access_cap_write = reg_write && is_cap && reg_write_data <= 32'd1024;
+
+    // Written counts against the counts as they stand, R' - S, C' - S, R' - G and R - G
+    access_room_written = 12'(new_reserve) - slots_held;
+    access_cap_room_written = 12'(reg_write_data[10:0]) - slots_held;
+    access_tag_room_written = 10'(12'(new_reserve) - tags_held);
+    access_tag_room = addressed_tag_room;
+
+    // R' - R - slack and R' - G - slack, compared with every step that the two cycles'
+    // releases and grants can add to the slack and to G
+    raise = 12'(new_reserve) - 12'(addressed_reserve) - 12'(slack);
+    above_tags = 12'(new_reserve) - 12'(slack) - tags_held;
+    for (int k = 0; k < 5; k++)
+      access_raise_above[k] = signed'(raise) > signed'(12'(k - 2));
+    for (int k = 0; k < 9; k++)
+      access_tags_above[k] = signed'(above_tags) > signed'(12'(k - 4));
+
+    // Steps of this cycle's release and grant on the addressed tenant and on the slack
+    addressed_counted = |(counted_select & reg_select);
+    addressed_requested = grant && |(request_select & reg_select);
+    access_room_step = 4'(addressed_counted) - (addressed_requested ? 4'(beats) : 4'd0);
+    access_tag_step = 2'(addressed_counted && counted_last) - 2'(addressed_requested);
+    access_slack_step = 2'(counted_tag && counted_tag_room[9]) - 2'(grant && grant_uses_slack);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_write <= 1'b0;
+      check_read <= 1'b0;
+      check_reserve_write <= 1'b0;
+      check_cap_write <= 1'b0;
+    end else begin
+      check_write <= reg_write;
+      check_read <= reg_read;
+      check_reserve_write <= access_reserve_write;
+      check_cap_write <= access_cap_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_write) begin
+      check_room_written <= access_room_written;
+      check_cap_room_written <= access_cap_room_written;
+      check_tag_room_written <= access_tag_room_written;
+      check_tag_room <= access_tag_room;
+      check_raise_above <= access_raise_above;
+      check_tags_above <= access_tags_above;
+      check_room_step <= access_room_step;
+      check_tag_step <= access_tag_step;
+      check_slack_step <= access_slack_step;
+    end
+  end
+
+  // Second cycle: the write takes effect, checked against the counts after this cycle's
+  // release and grant, for either outcome of the grant
+  always_comb begin
+    logic counted_here;
+    logic counted_tag_here;
+    logic request_here;
+
+    counted_here = |(counted_select & reg_select);
+    counted_tag_here = counted_tag && counted_here;
+    request_here = |(request_select & reg_select);
+    reserve_sum_written = reserve_sum - addressed_reserve + reg_write_data[8:0];
 
     for (int g = 0; g < 2; g++) begin
-      logic [11:0] slack_change;
-      logic [11:0] tags_change;
+      logic        granted_here;
+      logic [1:0]  slack_change;
+      logic [1:0]  tags_change;
+      logic [4:0]  room_change;
+      logic [2:0]  tag_change;
+      logic [2:0]  raise_limit;
+      logic [3:0]  tags_limit;
       logic [9:0]  unused_before;
-      logic [11:0] slack_after;
       logic [11:0] rise;
 
-      slack_change = 12'(counted_tag && counted_tag_room[9]) - 12'(g == 1 && grant_uses_slack);
-      tags_change = 12'(g == 1 && request_here) - 12'(counted_here);
-      tag_ok[g] = !(signed'(raise) > signed'(slack_change))
-                  || !(signed'(above_tags) > signed'(slack_change + tags_change));
+      granted_here = g == 1 && request_here;
+      slack_change = 2'(counted_tag && counted_tag_room[9]) - 2'(g == 1 && grant_uses_slack);
+      tags_change = 2'(granted_here) - 2'(counted_tag_here);
+      room_change = 5'(signed'(check_room_step)) + 5'(counted_here)
+                    - (granted_here ? 5'(beats) : 5'd0);
+      tag_change = 3'(signed'(check_tag_step)) + 3'(counted_tag_here) - 3'(granted_here);
 
-      // Headroom of the written tenant after the release and the grant, then the write
-      reserve_room_written[g] = (g == 1 && request_here) ? reserve_room_granted
-                              : |(counted_select & reg_select) ? reserve_room_counted
-                              : addressed_reserve_room;
-      reserve_room_written[g] = reserve_room_written[g] + reserve_delta;
-      unused_before = (g == 1 && request_here) ? tag_room_granted
-                    : counted_here ? tag_room_counted
-                    : addressed_tag_room;
-      tag_room_written[g] = unused_before + 10'(reserve_delta);
+      // Limits run from -2 to 2 and from -4 to 4, offset to index the comparisons
+      raise_limit = 3'(signed'(slack_change)) + 3'(signed'(check_slack_step)) + 3'd2;
+      tags_limit = 4'(signed'(slack_change)) + 4'(signed'(tags_change)) + 4'(signed'(check_slack_step))
+                   - 4'(signed'(check_tag_step)) + 4'd4;
+      tag_ok[g] = !check_raise_above[raise_limit] || !check_tags_above[tags_limit];
+
+      reserve_room_written[g] = check_room_written + 12'(signed'(room_change));
+      cap_room_written[g] = check_cap_room_written + 12'(signed'(room_change));
+      unused_before = check_tag_room + 10'(signed'(tag_change));
+      tag_room_written[g] = check_tag_room_written + 10'(signed'(tag_change));
 
       // The sum of unused reserves rises by max(0, R' - G) - max(0, R - G)
-      slack_after = 12'(slack) + slack_change;
       rise = (tag_room_written[g][9] ? 12'd0 : 12'(tag_room_written[g]))
              - (unused_before[9] ? 12'd0 : 12'(unused_before));
-      slack_written[g] = slack_after - rise;
-      cap_room_written[g] = (g == 1 && request_here) ? cap_room_granted
-                          : |(counted_select & reg_select) ? cap_room_counted
-                          : addressed_cap_room;
-      cap_room_written[g] = cap_room_written[g] + cap_delta;
+      slack_written[g] = 12'(slack_unwritten[g]) - rise;
     end
 
-    reserve_accept = reg_write && is_reserve && in_range && sum_ok && tag_ok[grant];
-    cap_accept = reg_write && is_cap && reg_write_data <= 32'd1024;
+    reserve_accept = check_reserve_write && tag_ok[grant];
+    cap_accept = check_cap_write;
   end
 
   // Counts
@@ -483,7 +573,7 @@ module rob_alloc (
     end
   end
 
-  // Register reads and errors
+  // Register reads
   always_comb begin
     logic [8:0]  unused_sum;
     logic [10:0] slots;
@@ -501,12 +591,17 @@ module rob_alloc (
       reg_read_data = {21'd0, addressed_cap};
     else if (is_usage)
       reg_read_data = {7'd0, tags, 5'd0, slots};
+  end
 
-    reg_error = 1'b0;
-    if (reg_write)
-      reg_error = !reserve_accept && !cap_accept;
-    else if (reg_read)
-      reg_error = !(is_tags || is_reserve || is_cap || is_usage);
+  // The error is registered, so the port answers two cycles after the access. The read data
+  // comes from the registers then, since the address is still held.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reg_error <= 1'b0;
+    else if (check_write)
+      reg_error <= !reserve_accept && !cap_accept;
+    else
+      reg_error <= check_read && !(is_tags || is_reserve || is_cap || is_usage);
   end
 
   // Room for a four-beat request, on the counts after this cycle's release and grant, so the
@@ -570,6 +665,84 @@ module rob_alloc (
 
   released_slot_is_tag: assert property (@(posedge clk) disable iff (!rst_n)
     !release_valid || release_index == release_tag);
+
+  // The register port takes one access at a time, and holds its address and data for the
+  // second cycle of the access
+  register_access_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !((reg_write || reg_read) && ($past(reg_write || reg_read) || $past(reg_write || reg_read, 2))));
+  register_access_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(reg_write || reg_read) || (reg_address == $past(reg_address)
+                                      && reg_write_data == $past(reg_write_data)));
+  register_address_held_for_answer: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(reg_read, 2) || reg_address == $past(reg_address, 2));
+  grant_matches_counts: assert property (@(posedge clk) disable iff (!rst_n)
+    grant == (request_valid && (at_least(request_reserve_room, int'(beats))
+                                || (at_least(request_cap_room, int'(beats))
+                                    && ((!request_tag_room[9] && request_tag_room != 10'd0)
+                                        || slack != 9'd0)))));
+
+`ifndef SYNTHESIS
+  // Reference for the two-cycle write: the one-cycle check and counts on the live registers
+  logic [1:0]         direct_tag_ok;
+  logic [1:0][11:0]   direct_room_written;
+  logic [1:0][11:0]   direct_cap_room_written;
+  logic [1:0][9:0]    direct_tag_room_written;
+  logic [1:0][11:0]   direct_slack_written;
+
+  always_comb begin
+    logic        counted_here;
+    logic        request_here;
+    logic [11:0] addressed_cap_room;
+    logic [11:0] raise;
+    logic [11:0] above_tags;
+    logic [11:0] reserve_delta;
+    logic [11:0] cap_delta;
+
+    addressed_cap_room = '0;
+    for (int t = 0; t < 16; t++)
+      if (reg_select[t])
+        addressed_cap_room = addressed_cap_room | cap_room[t];
+    counted_here = |(counted_select & reg_select);
+    request_here = |(request_select & reg_select);
+    raise = 12'(reg_write_data[8:0]) - 12'(addressed_reserve) - 12'(slack);
+    above_tags = raise + 12'(signed'(addressed_tag_room));
+    reserve_delta = 12'(reg_write_data[8:0]) - 12'(addressed_reserve);
+    cap_delta = 12'(reg_write_data[10:0]) - 12'(addressed_cap);
+
+    for (int g = 0; g < 2; g++) begin
+      logic [11:0] slack_change;
+      logic [11:0] tags_change;
+      logic        granted_here;
+      logic [9:0]  unused_before;
+
+      granted_here = g == 1 && request_here;
+      slack_change = 12'(counted_tag && counted_tag_room[9]) - 12'(g == 1 && grant_uses_slack);
+      tags_change = 12'(granted_here) - 12'(counted_tag && counted_here);
+      direct_tag_ok[g] = !(signed'(raise) > signed'(slack_change))
+                         || !(signed'(above_tags) > signed'(slack_change + tags_change));
+      direct_room_written[g] = (granted_here ? reserve_room_granted
+                                : counted_here ? reserve_room_counted : addressed_reserve_room)
+                               + reserve_delta;
+      direct_cap_room_written[g] = (granted_here ? cap_room_granted
+                                    : counted_here ? cap_room_counted : addressed_cap_room)
+                                   + cap_delta;
+      unused_before = granted_here ? tag_room_granted
+                      : counted_tag && counted_here ? tag_room_counted : addressed_tag_room;
+      direct_tag_room_written[g] = unused_before + 10'(reserve_delta);
+      direct_slack_written[g] = 12'(slack) + slack_change
+                                - ((direct_tag_room_written[g][9] ? 12'd0 : 12'(direct_tag_room_written[g]))
+                                   - (unused_before[9] ? 12'd0 : 12'(unused_before)));
+    end
+  end
+
+  write_check_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    !check_reserve_write || (tag_ok[grant] == direct_tag_ok[grant]
+                             && reserve_room_written[grant] == direct_room_written[grant]
+                             && tag_room_written[grant] == direct_tag_room_written[grant]
+                             && slack_written[grant] == direct_slack_written[grant]));
+  cap_write_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    !check_cap_write || cap_room_written[grant] == direct_cap_room_written[grant]);
+`endif
 
   // Every tag held covers at least one slot held, so G <= S, and S <= 1024, and both
   // headrooms count the same slots

@@ -1,7 +1,8 @@
 // Core side of the register crossing. A request from the APB side is seen through a synchronizer,
-// its held address and data are captured, and the access runs for one cycle against the event
-// counters, ECC_INJECT or the allocator's register port. The answer is held while the acknowledge
-// is high. The quiet flag is also kept here, set by the core reset and cleared by the APB side.
+// its held address and data are captured, and the access runs against the event counters,
+// ECC_INJECT or the allocator's register port. The allocator answers two cycles after the
+// access, and the answer is registered then and held while the acknowledge is high. The quiet
+// flag is also kept here, set by the core reset and cleared by the APB side.
 module rob_apb_core_regs (
   input  logic               clk,
   input  logic               rst_n,
@@ -73,19 +74,25 @@ module rob_apb_core_regs (
   // Handshake
   logic               capture;
   logic               execute;
+  logic               checking;
+  logic               finish;
   logic [9:0]         word;
   logic               write;
   logic [31:0]        write_data;
 
-  assign capture = request_seen && !acknowledge && !execute;
+  assign capture = request_seen && !acknowledge && !execute && !checking && !finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       execute <= 1'b0;
+      checking <= 1'b0;
+      finish <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       execute <= capture;
-      if (execute)
+      checking <= execute;
+      finish <= checking;
+      if (finish)
         acknowledge <= 1'b1;
       else if (!request_seen)
         acknowledge <= 1'b0;
@@ -182,7 +189,7 @@ module rob_apb_core_regs (
   // The answer has no reset. The APB side may sample it on an acknowledge seen just before a core
   // reset, so it must not change under that sample.
   always_ff @(posedge clk) begin
-    if (execute) begin
+    if (finish) begin
       answer_error <= error;
       answer_data <= (write || error) ? 32'd0 : read_value;
     end
@@ -190,10 +197,10 @@ module rob_apb_core_regs (
 
   // Invariants
   access_while_requested: assert property (@(posedge clk) disable iff (!rst_n)
-    !execute || request_seen);
+    !(execute || checking || finish) || request_seen);
 
   acknowledge_after_access: assert property (@(posedge clk) disable iff (!rst_n)
-    !(acknowledge && !$past(acknowledge)) || $past(execute));
+    !(acknowledge && !$past(acknowledge)) || $past(finish));
 
   acknowledge_until_request_falls: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(acknowledge && request_seen) || acknowledge);

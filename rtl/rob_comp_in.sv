@@ -29,8 +29,7 @@ module rob_comp_in (
   output logic               drop_beat_range,
   output logic               drop_duplicate,
 
-  output logic               resolved_valid,
-  output logic [1:0]         resolved_slice,
+  output logic [3:0]         resolved_arrival,
 
   output logic               carry_valid,
   output logic [1:0]         carry_slice,
@@ -170,6 +169,8 @@ module rob_comp_in (
   end
 
   // Resolved register
+  logic               resolved_valid;
+  logic [1:0]         resolved_slice;
   logic [7:0]         resolved_index;
   logic [511:0]       resolved_data;
   logic [1:0]         resolved_flip;
@@ -186,6 +187,17 @@ module rob_comp_in (
     resolved_slice <= entry_first_slice + check_beat;
     resolved_index <= entry_index;
     resolved_flip <= inject_flip;
+  end
+
+  // The drain arbiter gets the resolved beat's slice one-hot from flops of its own. They have
+  // no load here, so they can be placed next to the arbiter, which tests them ahead of its grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolved_arrival <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++)
+        resolved_arrival[k] <= accept && entry_first_slice + check_beat == k[1:0];
+    end
   end
 
   rob_clock_gate u_resolved_gate (
@@ -244,6 +256,9 @@ module rob_comp_in (
 
   one_slice_write: assert property (@(posedge clk) disable iff (!rst_n)
     $countones(slice_wr_valid) == 32'(carry_valid));
+
+  arrival_matches_resolved: assert property (@(posedge clk) disable iff (!rst_n)
+    resolved_arrival == (resolved_valid ? 4'd1 << resolved_slice : 4'd0));
 
   flip_only_when_accepted: assert property (@(posedge clk) disable iff (!rst_n)
     !inject_taken || accept);

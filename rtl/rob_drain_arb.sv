@@ -18,14 +18,14 @@ module rob_drain_arb #(
   input  logic [15:0]      fetch_blocked,
   output logic [15:0]      grant_select,
 
-  input  logic             resolved_valid,
-  input  logic [1:0]       resolved_slice,
+  input  logic [3:0]       resolved_arrival,
   input  logic             carry_valid,
   input  logic [1:0]       carry_slice,
   input  logic [7:0]       carry_index,
 
   output logic [3:0]       write_event,
   output logic [3:0][7:0]  write_event_index,
+  input  logic             lookup_valid,
   input  logic [9:0]       lookup_slot,
   output logic             lookup_ready,
 
@@ -57,6 +57,9 @@ module rob_drain_arb #(
   logic [3:0]                          hold;
 
   logic [1023:0]                       slot_ready;
+  logic [15:0]                         lookup_group;
+  logic [3:0]                          lookup_low;
+  logic                                lookup_written;
   logic [3:0][255:0]                   set_decode;
   logic [1023:0]                       clear_decode;
 
@@ -68,6 +71,7 @@ module rob_drain_arb #(
   logic [15:0]                         eligible;
   logic [15:0]                         priority_mask;
   logic [15:0]                         masked;
+  logic [31:0]                         first;
   logic [3:0]                          read_slice;
 
   function automatic staged_t occupancy_after(input staged_t count, input logic read,
@@ -79,11 +83,11 @@ module rob_drain_arb #(
   endfunction
 
   // One-hot lowest set bit, with a log-depth prefix OR
-  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
-    logic [15:0] below;
+  function automatic logic [31:0] lowest_one(input logic [31:0] bits);
+    logic [31:0] below;
 
-    below = {bits[14:0], 1'b0};
-    for (int span = 1; span < 16; span = span * 2)
+    below = {bits[30:0], 1'b0};
+    for (int span = 1; span < 32; span = span * 2)
       below = below | (below << span);
     return bits & ~below;
   endfunction
@@ -151,12 +155,12 @@ module rob_drain_arb #(
 
       ahead_next[s] = occupancy_after(ahead_count[s], slice_rd_valid[s],
                                       carry_valid && carry_slice == 2'(s));
-      arriving_next = resolved_valid && resolved_slice == 2'(s);
+      arriving_next = resolved_arrival[s];
       full_if_read = occupancy_after(ahead_next[s], 1'b1, arriving_next) == staged_t'(STAGING_DEPTH);
       full_if_idle = occupancy_after(ahead_next[s], 1'b0, arriving_next) == staged_t'(STAGING_DEPTH);
       full_ahead_next[s] = read_slice[s] ? full_if_read : full_if_idle;
 
-      hold[s] = full_ahead[s] && resolved_valid && resolved_slice == 2'(s);
+      hold[s] = full_ahead[s] && resolved_arrival[s];
     end
   end
 
@@ -194,17 +198,40 @@ module rob_drain_arb #(
     end
   end
 
-  assign lookup_ready = slot_ready[lookup_slot];
+  // Ready lookup of a fetched slot, in two steps. In the cycle the entry returns, we keep the
+  // sixteen flags that share its slice and high index bits. In the next cycle, while the entry
+  // waits in the landing register, its low index bits pick one of them. A write in the return
+  // cycle reaches the flags only at the end of that cycle, so it is caught by a compare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_group <= '0;
+      lookup_low <= '0;
+      lookup_written <= 1'b0;
+    end else if (lookup_valid) begin
+      for (int j = 0; j < 16; j++)
+        lookup_group[j] <= slot_ready[{lookup_slot[9:6], 4'(j), lookup_slot[1:0]}];
+      lookup_low <= lookup_slot[5:2];
+      lookup_written <= write_event[lookup_slot[1:0]]
+                        && write_event_index[lookup_slot[1:0]] == lookup_slot[9:2];
+    end
+  end
+
+  assign lookup_ready = lookup_group[lookup_low] || lookup_written;
 
   // Round-robin grant. A credit can be used in the cycle it returns: a grant reaches the
   // port eight cycles later, so this keeps eight credits enough for one beat per cycle.
+  // The credit test is the same for every tenant, so it gates the pick instead of entering
+  // it, which gives the returned credit from the far corner the whole search to arrive.
   assign credit_available = credit_nonzero || credit_return;
 
   always_comb begin
     for (int t = 0; t < 16; t++)
-      eligible[t] = head_ready[t] && !fetch_blocked[t] && !hold[head_slice[t]] && credit_available;
+      eligible[t] = head_ready[t] && !fetch_blocked[t] && !hold[head_slice[t]];
+    // The tenants above the last grant sit below the others in one 32-bit search, so the
+    // round robin is a single prefix OR with no select after it
     masked = eligible & priority_mask;
-    grant_select = |masked ? lowest_one(masked) : lowest_one(eligible);
+    first = lowest_one({eligible, masked});
+    grant_select = credit_available ? first[15:0] | first[31:16] : 16'd0;
   end
 
   always_comb begin
@@ -294,9 +321,14 @@ module rob_drain_arb #(
   end
 
   single_grant: assert property (@(posedge clk) disable iff (!rst_n) (grant_select & (grant_select - 1'b1)) == '0);
+  grant_is_round_robin: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_select == (!credit_available ? 16'd0
+                     : |masked ? 16'(lowest_one({16'd0, masked})) : 16'(lowest_one({16'd0, eligible}))));
   grant_is_eligible: assert property (@(posedge clk) disable iff (!rst_n) (grant_select & ~eligible) == '0);
   credits_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     credit_count <= credit_t'(OUTPUT_QUEUE_DEPTH) && credit_nonzero == (credit_count != '0));
+  lookup_matches_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(lookup_valid) || lookup_ready == slot_ready[$past(lookup_slot)]);
   released_slot_was_ready: assert property (@(posedge clk) disable iff (!rst_n)
     !grant_valid || slot_ready[{slice_rd_index, grant_slice}]);
 

@@ -13,6 +13,7 @@ module rob_link #(
 
   input  logic             append_valid,
   input  logic [3:0]       append_tenant,
+  input  logic [15:0]      append_select,
   input  logic [1:0]       append_len,
   input  logic [1:0]       append_first_slice,
   input  logic [3:0][7:0]  append_index,
@@ -21,6 +22,7 @@ module rob_link #(
   input  logic [15:0]      grant_select,
   input  logic [3:0]       write_event,
   input  logic [3:0][7:0]  write_event_index,
+  output logic             lookup_valid,
   output logic [9:0]       lookup_slot,
   input  logic             lookup_ready,
 
@@ -60,11 +62,16 @@ module rob_link #(
   logic     [1:0][2:0]   load;
   window_t  [1:0]        load_slot;
   logic     [10:0]       appended_length;
+  logic     [10:0]       append_length;
+  logic     [3:0]        append_length_is;
+  logic                  append_long;
+  logic     [9:0]        append_tail;
+  logic     [9:0]        append_tail_prev;
 
   logic                  return_valid;
   logic     [15:0]       return_select;
   logic     [1:0]        return_memory;
-  logic     [7:0]        return_address;
+  logic     [3:0][7:0]   return_address;
   logic     [8:0]        fetched_entry;
   pointer_t              fetched;
 
@@ -74,7 +81,6 @@ module rob_link #(
   pointer_t              landed_now;
 
   logic     [3:0]        fetch_here;
-  logic     [7:0]        fetch_address;
   logic     [3:0][7:0]   memory_fetch_address;
   logic     [15:0][3:0]  fetch_target;
   logic     [1:0]        fetch_memory;
@@ -86,6 +92,7 @@ module rob_link #(
   logic     [3:0]        queue_pop;
   logic     [3:0]        queue_not_empty;
   logic     [3:0]        queue_full;
+  logic     [3:0]        queue_full_next;
   logic     [3:0]        queue_head_valid;
   logic     [3:0][7:0]   queue_head_address;
   logic     [3:0][8:0]   queue_head_data;
@@ -118,12 +125,31 @@ module rob_link #(
     end
   end
 
+  // The appending tenant's registers are picked by the one-hot select, which keeps the
+  // select fan-out off the binary tenant lines
+  always_comb begin
+    append_length = '0;
+    append_length_is = '0;
+    append_long = 1'b0;
+    append_tail = '0;
+    append_tail_prev = '0;
+    for (int t = 0; t < 16; t++) begin
+      if (append_select[t]) begin
+        append_length = append_length | length[t];
+        append_length_is = append_length_is | length_is[t];
+        append_long = append_long | long_list[t];
+        append_tail = append_tail | tail[t];
+        append_tail_prev = append_tail_prev | tail_prev[t];
+      end
+    end
+  end
+
   // Direct loads of the appending tenant, for a cycle without (0) and with (1) its release.
   // Slot k of the append goes to place base + k, where base is the list length after the release.
   always_comb begin
     logic [3:0] class_now;
 
-    class_now = length_is[append_tenant];
+    class_now = append_length_is;
     for (int r = 0; r < 2; r++) begin
       for (int j = 0; j < 3; j++) begin
         load[r][j] = 1'b0;
@@ -137,12 +163,12 @@ module rob_link #(
       end
     end
 
-    appended_length = length[append_tenant] + 11'(append_len) + 11'd1;
+    appended_length = append_length + 11'(append_len) + 11'd1;
   end
 
   // A fetched entry spends one cycle in the landing register, standing in for its place
-  // (next1 or next2), while the flag array is read for it. It is ready if the array says so
-  // or its beat is written now, since the array sees every write up to the last cycle.
+  // (next1 or next2), while the arbiter finishes its flag lookup. It is ready if the lookup
+  // says so or its beat is written now, since the lookup covers every write up to the last cycle.
   always_comb begin
     landed_now = landed;
     landed_now.ready = lookup_ready || event_hits(landed, write_event, write_event_index);
@@ -162,7 +188,7 @@ module rob_link #(
       window_t  advance;
       logic     [4:0] class_released;
 
-      appending = append_valid && append_tenant == 4'(t);
+      appending = append_select[t];
 
       current[t] = window[t];
       for (int j = 0; j < 3; j++)
@@ -215,12 +241,14 @@ module rob_link #(
       length <= length_next;
       length_is <= length_is_next;
       long_list <= long_list_next;
-      if (append_valid) begin
-        tail[append_tenant] <= {appended[append_len].index, appended[append_len].slice};
-        if (append_len != 2'd0)
-          tail_prev[append_tenant] <= {appended[append_len - 2'd1].index, appended[append_len - 2'd1].slice};
-        else
-          tail_prev[append_tenant] <= tail[append_tenant];
+      for (int t = 0; t < 16; t++) begin
+        if (append_select[t]) begin
+          tail[t] <= {appended[append_len].index, appended[append_len].slice};
+          if (append_len != 2'd0)
+            tail_prev[t] <= {appended[append_len - 2'd1].index, appended[append_len - 2'd1].slice};
+          else
+            tail_prev[t] <= tail[t];
+        end
       end
     end
   end
@@ -230,16 +258,6 @@ module rob_link #(
   // exists before this cycle's release; the write is then unused only when the same cycle's
   // release makes its owner the head.
   always_comb begin
-    logic [3:0] append_length_is;
-    logic       append_long;
-    logic [9:0] append_tail;
-    logic [9:0] append_tail_prev;
-
-    append_length_is = length_is[append_tenant];
-    append_long = long_list[append_tenant];
-    append_tail = tail[append_tenant];
-    append_tail_prev = tail_prev[append_tenant];
-
     for (int m = 0; m < 4; m++) begin
       logic [1:0] k;
       logic [9:0] target;
@@ -268,6 +286,8 @@ module rob_link #(
   // Fetch of the granted tenant's next1 entry. Next1 sits in the slice after the head, and
   // its index comes from the landing register when it landed there last cycle. Each memory
   // gets its own address from the grant, so the grant passes one AND-OR before the pins.
+  // The same address is registered per memory for the write-queue search in the return
+  // cycle, which keeps each search bus local to its queue.
   always_comb begin
     for (int t = 0; t < 16; t++)
       for (int m = 0; m < 4; m++)
@@ -275,23 +295,16 @@ module rob_link #(
   end
 
   always_comb begin
-    logic [7:0]       listed_address;
-    logic             landed_granted;
     logic [3:0][7:0]  memory_listed_address;
     logic [3:0]       memory_landed;
 
     fetch_here = '0;
-    listed_address = '0;
-    landed_granted = 1'b0;
     memory_listed_address = '0;
     memory_landed = '0;
     fetch_memory = '0;
     for (int t = 0; t < 16; t++) begin
-      if (grant_select[t]) begin
-        listed_address = listed_address | window[t][1].index;
-        landed_granted = landed_granted | landed_at_next1[t];
+      if (grant_select[t])
         fetch_memory = fetch_memory | (window[t][0].slice + 2'd1);
-      end
       for (int m = 0; m < 4; m++) begin
         if (grant_select[t] && fetch_target[t][m]) begin
           fetch_here[m] = 1'b1;
@@ -301,7 +314,6 @@ module rob_link #(
       end
     end
 
-    fetch_address = landed_granted ? landed.index : listed_address;
     for (int m = 0; m < 4; m++)
       memory_fetch_address[m] = memory_landed[m] ? landed.index : memory_listed_address[m];
   end
@@ -318,7 +330,9 @@ module rob_link #(
     fetched.slice = return_memory + 2'd2;
   end
 
-  assign lookup_slot = {landed.index, landed.slice};
+  // The arbiter starts the ready lookup as the entry returns, and answers in the landing cycle
+  assign lookup_valid = return_valid;
+  assign lookup_slot = {fetched.index, fetched.slice};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,7 +347,7 @@ module rob_link #(
       return_valid <= |fetch_here;
       return_select <= grant_select & long_list;
       return_memory <= fetch_memory;
-      return_address <= fetch_address;
+      return_address <= memory_fetch_address;
 
       // The entry lands in next1 when its tenant is released again in the return cycle
       landed_at_next1 <= return_select & grant_select;
@@ -365,10 +379,11 @@ module rob_link #(
       .pop            (queue_pop[m]),
       .not_empty      (queue_not_empty[m]),
       .full           (queue_full[m]),
+      .full_next      (queue_full_next[m]),
       .head_valid     (queue_head_valid[m]),
       .head_address   (queue_head_address[m]),
       .head_data      (queue_head_data[m]),
-      .search_address (return_address),
+      .search_address (return_address[m]),
       .search_hit     (queue_hit[m]),
       .search_data    (queue_hit_data[m])
     );
@@ -391,7 +406,17 @@ module rob_link #(
       head_index[t] = window[t][0].index;
       head_tag[t] = window[t][0].index;
       head_last[t] = window[t][0].last;
-      fetch_blocked[t] = long_list[t] && queue_full[window[t][0].slice + 2'd1];
+    end
+  end
+
+  // Fetch masks, registered from the next window and queue state so that the grant starts
+  // from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_blocked <= '0;
+    end else begin
+      for (int t = 0; t < 16; t++)
+        fetch_blocked[t] <= long_list_next[t] && queue_full_next[window_next[t][0].slice + 2'd1];
     end
   end
 
@@ -409,6 +434,8 @@ module rob_link #(
       !return_select[t] || length[t] >= 11'd3);
     landing_in_list: assert property (@(posedge clk) disable iff (!rst_n)
       (!landed_at_next1[t] || length[t] >= 11'd2) && (!landed_at_next2[t] || length[t] >= 11'd3));
+    fetch_blocked_matches_queue: assert property (@(posedge clk) disable iff (!rst_n)
+      fetch_blocked[t] == (long_list[t] && queue_full[window[t][0].slice + 2'd1]));
     slices_follow_head: assert property (@(posedge clk) disable iff (!rst_n)
       !window[t][1].valid || current[t][1].slice == window[t][0].slice + 2'd1);
   end
@@ -419,8 +446,11 @@ module rob_link #(
     link_write_in_own_memory: assert property (@(posedge clk) disable iff (!rst_n)
       !queue_push[m] || queue_push_slice[m] == 2'(m));
     link_write_misses_fetch: assert property (@(posedge clk) disable iff (!rst_n)
-      !(queue_push[m] && fetch_here[m]) || queue_push_address[m] != fetch_address);
+      !(queue_push[m] && fetch_here[m]) || queue_push_address[m] != memory_fetch_address[m]);
   end
+
+  append_select_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    append_select == (append_valid ? 16'd1 << append_tenant : 16'd0));
 
   for (genvar b = 0; b < 4; b++) begin : g_append_check
     slot_is_tag: assert property (@(posedge clk) disable iff (!rst_n)

@@ -17,6 +17,7 @@ module rob_link_queue #(
   input  logic                 pop,
   output logic                 not_empty,
   output logic                 full,
+  output logic                 full_next,
   output logic                 head_valid,
   output logic [7:0]           head_address,
   output logic [DATA_BITS-1:0] head_data,
@@ -29,6 +30,7 @@ module rob_link_queue #(
   logic [POINTER_BITS-1:0]         write_pointer;
   logic [POINTER_BITS-1:0]         read_pointer;
   logic [POINTER_BITS:0]           count;
+  logic [POINTER_BITS:0]           count_next;
   logic [DEPTH-1:0]                valid;
   logic [DEPTH-1:0]                superseded;
   logic [DEPTH-1:0]                address_match;
@@ -36,20 +38,25 @@ module rob_link_queue #(
   logic [DEPTH-1:0][DATA_BITS-1:0] entry_data;
 
   assign not_empty = count != 0;
-  assign full = count == (POINTER_BITS + 1)'(DEPTH);
 
-  // Pointers and count
+  // Pointers and count. Full is registered, and its next value is given out as well, so that
+  // the fetch masks of the next cycle can be registered too.
+  assign count_next = count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+  assign full_next = full ? push == pop : count == (POINTER_BITS + 1)'(DEPTH - 1) && push && !pop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      full <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
       if (pop)
         read_pointer <= read_pointer + 1'b1;
-      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
+      count <= count_next;
+      full <= full_next;
     end
   end
 
@@ -112,6 +119,8 @@ module rob_link_queue #(
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && full));
   no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !not_empty));
+  full_matches_count: assert property (@(posedge clk) disable iff (!rst_n)
+    full == (count == (POINTER_BITS + 1)'(DEPTH)));
   count_in_range: assert property (@(posedge clk) disable iff (!rst_n) count <= (POINTER_BITS + 1)'(DEPTH));
   single_match: assert property (@(posedge clk) disable iff (!rst_n) (address_match & (address_match - 1'b1)) == '0);
 

@@ -82,6 +82,7 @@ module tinsnips_rob (
   logic                 alloc_refused;
   logic                 append_valid;
   logic [3:0]           append_tenant;
+  logic [15:0]          append_select;
   logic [1:0]           append_len;
   logic [1:0]           append_first_slice;
   logic [3:0][7:0]      append_index;
@@ -125,6 +126,7 @@ module tinsnips_rob (
     .alloc_refused      (alloc_refused),
     .append_valid       (append_valid),
     .append_tenant      (append_tenant),
+    .append_select      (append_select),
     .append_len         (append_len),
     .append_first_slice (append_first_slice),
     .append_index       (append_index),
@@ -164,8 +166,7 @@ module tinsnips_rob (
   logic                 drop_free_tag;
   logic                 drop_beat_range;
   logic                 drop_duplicate;
-  logic                 resolved_valid;
-  logic [1:0]           resolved_slice;
+  logic [3:0]           resolved_arrival;
   logic                 carry_valid;
   logic [1:0]           carry_slice;
   logic [7:0]           carry_index;
@@ -195,8 +196,7 @@ module tinsnips_rob (
     .drop_free_tag    (drop_free_tag),
     .drop_beat_range  (drop_beat_range),
     .drop_duplicate   (drop_duplicate),
-    .resolved_valid   (resolved_valid),
-    .resolved_slice   (resolved_slice),
+    .resolved_arrival (resolved_arrival),
     .carry_valid      (carry_valid),
     .carry_slice      (carry_slice),
     .carry_index      (carry_index),
@@ -210,6 +210,7 @@ module tinsnips_rob (
   logic [15:0]          grant_select;
   logic [3:0]           write_event;
   logic [3:0][7:0]      write_event_index;
+  logic                 lookup_valid;
   logic [9:0]           lookup_slot;
   logic                 lookup_ready;
   logic [15:0]          head_ready;
@@ -226,6 +227,7 @@ module tinsnips_rob (
     .scan_en            (scan_en),
     .append_valid       (append_valid),
     .append_tenant      (append_tenant),
+    .append_select      (append_select),
     .append_len         (append_len),
     .append_first_slice (append_first_slice),
     .append_index       (append_index),
@@ -233,6 +235,7 @@ module tinsnips_rob (
     .grant_select       (grant_select),
     .write_event        (write_event),
     .write_event_index  (write_event_index),
+    .lookup_valid       (lookup_valid),
     .lookup_slot        (lookup_slot),
     .lookup_ready       (lookup_ready),
     .head_ready         (head_ready),
@@ -256,13 +259,13 @@ module tinsnips_rob (
     .head_last         (head_last),
     .fetch_blocked     (fetch_blocked),
     .grant_select      (grant_select),
-    .resolved_valid    (resolved_valid),
-    .resolved_slice    (resolved_slice),
+    .resolved_arrival  (resolved_arrival),
     .carry_valid       (carry_valid),
     .carry_slice       (carry_slice),
     .carry_index       (carry_index),
     .write_event       (write_event),
     .write_event_index (write_event_index),
+    .lookup_valid      (lookup_valid),
     .lookup_slot       (lookup_slot),
     .lookup_ready      (lookup_ready),
     .credit_return     (credit_return),
