@@ -23,7 +23,7 @@ build/kit/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 
 # RTL of each level, as its setup lists it
 rtl_of = $(shell sed -n '/^set rtl_files {/,/^}/p' flow/$(1)/setup.tcl | grep -o 'rtl/[^ ]*')
-FLOW_COMMON := flow/lib/kit.tcl flow/lib/open.tcl views/fakeregfile_128x64.lib
+FLOW_COMMON := flow/lib/kit.tcl flow/lib/open.tcl
 
 # Stages after synthesis: $(call openroad_stage,LEVEL,STAGE,PREVIOUS,EXTRA INPUTS,EXTRA TARGETS)
 define openroad_stage
@@ -39,13 +39,14 @@ define level_flow
 $(1)-synth: kit
 	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-synth build/$(1)/synth.v \
 	  "yosys -c flow/lib/synth.tcl" -- flow/lib/synth.tcl flow/lib/kit.tcl \
-	  flow/$(1)/setup.tcl $(call rtl_of,$(1)) views/fakeregfile_128x64.lib
+	  flow/$(1)/setup.tcl $(call rtl_of,$(1))
 $(call openroad_stage,$(1),floorplan,synth,$(2),$(3))
 $(call openroad_stage,$(1),power,floorplan)
 $(call openroad_stage,$(1),scan,power)
 $(call openroad_stage,$(1),place,scan)
 $(call openroad_stage,$(1),resize,place)
-$(call openroad_stage,$(1),detail,resize)
+$(call openroad_stage,$(1),repair,resize)
+$(call openroad_stage,$(1),detail,repair)
 $(call openroad_stage,$(1),chains,detail)
 endef
 
@@ -90,7 +91,9 @@ ci-early: rob_slice-place rob_slice-abstract tinsnips_rob-synth
 ci-floorplan: rob_slice-chains check-floorplan-bad
 	scripts/check_floorplan rob_slice
 
-ci: ci-flow ci-early ci-floorplan
+# Landing checks, with the tally that CI reads
+ci:
+	scripts/ci.sh
 
 # Early sign-off runs of both placed levels, outside CI
 early: rob_slice-chains tinsnips_rob-chains

@@ -53,7 +53,7 @@
   "model": "tb/rob_model.sv",
   "macros": ["rob_slice", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/tinsnips_rob/setup.tcl", "sdc": ["constraints/tinsnips_rob.func.sdc", "constraints/tinsnips_rob.shift.sdc"]},
+  "flow": {"config": "flow/tinsnips_rob/setup.tcl", "sdc": ["constraints/tinsnips_rob.func.sdc"]},
   "goal": {"figure": "bench_drain_gbps", "claimed": 460.8},
   "lineage": {"kind": "own", "documents": []}
 }

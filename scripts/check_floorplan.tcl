@@ -368,10 +368,35 @@ proc reaches_port {net port {depth 0}} {
   return 0
 }
 
-# A synchronizer's first stage takes D, through buffers and inverters, from a
-# register of another clock or from an asynchronous input
+# Flops whose D a net reaches through at most two gates
+proc flops_fed_by {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth < 2 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_fed_by [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A synchronizer's first stage is the first register of a rob_sync wrapper, or
+# takes D through buffers and inverters from a register of another clock or
+# from an asynchronous input
 proc is_first_stage {flop} {
   global asynchronous_inputs
+  if {[string match {*_sync.meta$*} [$flop getName]]} {
+    return 1
+  }
   set net [[$flop findITerm D] getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -442,6 +467,11 @@ foreach {domain chains} $scan_chains {
     if {[is_first_stage [lindex $flops end]]} {
       lappend problems "chain $chain ends on synchronizer first stage [[lindex $flops end] getName]"
     }
+    foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+      if {[is_first_stage $flop] && $next ni [flops_fed_by [[$flop findITerm QN] getNet]]} {
+        lappend problems "synchronizer first stage [$flop getName] is followed by [$next getName], not its second stage"
+      }
+    }
     lappend lengths "$chain:[llength $flops]"
   }
 }
@@ -456,7 +486,13 @@ foreach inst [$block getInsts] {
 
 # At the top, chains 0 to 7 pass through the slices: 2k+j through slice k's chain j
 if {$top eq "tinsnips_rob"} {
-  set slices [instances_of rob_slice]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rob_slice"} {
+      lappend slices $inst
+    }
+  }
+  set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
   foreach slice $slices index {0 1 2 3} {
     foreach j {0 1} {
       set chain [expr {2 * $index + $j}]

@@ -34,10 +34,9 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# The kit ships a LEF only; the view and the model are ours
+# The kit's model of the register file has other ports than its LEF and Liberty
 [[macro]]
 name = "fakeregfile_128x64"
-lib = "views/fakeregfile_128x64.lib"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[inserted]]

@@ -1,7 +1,7 @@
 # Scan chains, stitched by location. Each clock domain has its own chains, so no
 # chain mixes clocks. A synchronizer's first stage is always followed by its own
 # second stage, so no chain ends on a first stage and a first stage feeds only
-# its second stage.
+# its second stage, through D and SI.
 
 source flow/lib/open.tcl
 open_stage detail
@@ -70,34 +70,45 @@ proc source_of {net} {
   return {}
 }
 
-# Scan flops whose D a net reaches through buffers and inverters
-proc flops_fed_by {net} {
+# Scan flops whose D a net reaches through at most two gates, such as the
+# synchronous reset in front of a synchronizer's second stage
+proc flops_fed_by {net {depth 0}} {
   set found {}
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend found {*}[flops_fed_by [[$inst findITerm Y] getNet]]
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth < 2 && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_fed_by [$output getNet] [expr {$depth + 1}]]
+        }
+      }
     }
   }
   return $found
 }
 
-# Synchronizer first stages: D comes from a register of another domain or from
-# an asynchronous input. The second stage is the flop that its output reaches.
+# Synchronizer first stages: the first register of every rob_sync wrapper, and
+# any flop whose D comes through buffers and inverters from a register of
+# another domain or from an asynchronous input. The second stage is the one
+# flop that the first stage's output reaches.
+set wrapper_first_stage {*_sync.meta$*}
 set second_of {}
 foreach {name domain} $domain_of {
   set inst [$block findInst $name]
+  set first [string match $wrapper_first_stage $name]
   lassign [source_of [[$inst findITerm D] getNet]] kind source
-  if {$kind eq "port"} {
-    if {$source ni $asynchronous_inputs} continue
-  } elseif {$kind eq "flop"} {
-    if {![dict exists $domain_of [$source getName]]} continue
-    if {[dict get $domain_of [$source getName]] eq $domain} continue
-  } else {
-    continue
+  if {$kind eq "port" && $source in $asynchronous_inputs} {
+    set first 1
   }
+  if {$kind eq "flop" && [dict exists $domain_of [$source getName]] &&
+      [dict get $domain_of [$source getName]] ne $domain} {
+    set first 1
+  }
+  if {!$first} continue
   set next [flops_fed_by [[$inst findITerm QN] getNet]]
   if {[llength $next] != 1} {
     error "synchronizer stage $name drives [llength $next] flops"

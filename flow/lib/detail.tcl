@@ -1,7 +1,7 @@
 # Detailed placement
 
 source flow/lib/open.tcl
-open_stage resize
+open_stage repair
 
 set reach {}
 if {[info exists detail_max_displacement]} {

@@ -28,7 +28,7 @@ proc corner_libs {corner} {
   return $files
 }
 
-# Macros: the kit's SRAMs (typical view only), our register file view and the
+# Macros: the kit's SRAMs and register file (typical views only) and the
 # hardened slice, whose abstract has a view for each corner
 proc macro_lef {name} {
   global platform_dir
@@ -40,7 +40,6 @@ proc macro_lef {name} {
 proc macro_lib {name {corner slow}} {
   global platform_dir
   switch $name {
-    fakeregfile_128x64 { return views/fakeregfile_128x64.lib }
     rob_slice { return build/rob_slice/abstract/rob_slice_$corner.lib }
   }
   return $platform_dir/lib/NLDM/$name.lib

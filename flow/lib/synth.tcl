@@ -56,7 +56,7 @@ set dont_use_args {}
 foreach pattern $dont_use_cells {
   lappend dont_use_args -dont_use $pattern
 }
-dfflibmap -liberty [lindex $slow_libs 4] {*}$dont_use_args
+dfflibmap -liberty [lsearch -inline $slow_libs *SEQ_LVT*] {*}$dont_use_args
 opt
 
 setundef -zero

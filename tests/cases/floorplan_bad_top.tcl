@@ -12,6 +12,7 @@ set utilization_range {0.0 5.0}
 # Keep-out: a cell moved into it, and its M3 blockage removed
 foreach cell [$block getInsts] {
   if {[[$cell getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    $cell setPlacementStatus PLACED
     $cell setLocation 10000 10000
     break
   }
