@@ -208,6 +208,7 @@ module tinsnips_rob_tb;
   rob_beat stale[$];
   bit comp_auto = 1'b1;
   bit stale_send = 0;
+  bit echo_grants = 0;
   int host_min[TENANTS] = '{default: 0};
   int host_spread[TENANTS] = '{default: 0};
   int host_floor = -1;
@@ -256,6 +257,13 @@ module tinsnips_rob_tb;
 
   function automatic void drive_comp();
     comp_valid = 1'b0;
+
+    // A stray beat for the tag being answered, sampled with alloc_rsp_valid
+    if (echo_grants && alloc_rsp_valid && alloc_rsp_ok) begin
+      put_comp(alloc_rsp_tag, 0, rng.wide());
+      return;
+    end
+
     if (comp_script.size() > 0 && comp_script[0].at_cycle <= cycle + 1) begin
       raw_comp_t item = comp_script.pop_front();
       put_comp(item.tag, item.index, item.data);
@@ -377,6 +385,8 @@ module tinsnips_rob_tb;
         if (request != null) begin
           regranted[request.tag] = 1'b1;
           host_schedule(request);
+          if (echo_grants)
+            send_beat(request.beats[0], cycle + 1);
         end
       end
       if (comp_valid)
@@ -961,6 +971,10 @@ module tinsnips_rob_tb;
     bit slverr;
     int answered_count;
     int first_tag;
+    int expected;
+    bit tag_seen[TAGS];
+    int distinct_tags;
+    int slice_hits[2][SLICES];
 
     power_up();
     end_quiet();
@@ -1091,6 +1105,30 @@ module tinsnips_rob_tb;
     report("completion in the grant cycle", section_clean() && model.count_min[DROP_FREE_TAG] == 4,
            "a beat sampled with alloc_rsp_valid is dropped, the next one is taken");
 
+    // Every tag value, each with a stray beat 0 in the cycle of its answer and the real beat 0 in the next cycle.
+    // Beat 1 is held back until all 256 are granted, so no tag is freed and every value comes up exactly once.
+    section("every tag in the grant cycle");
+    expected = model.count_min[DROP_FREE_TAG] + TAGS;
+    echo_grants = 1'b1;
+    allocate_many(13, 2, TAGS, requests);
+    echo_grants = 1'b0;
+    tag_seen = '{default: 0};
+    distinct_tags = 0;
+    foreach (requests[i])
+      if (requests[i] != null && !tag_seen[requests[i].tag]) begin
+        tag_seen[requests[i].tag] = 1'b1;
+        distinct_tags++;
+      end
+    take_held(13, beats);
+    foreach (beats[i])
+      send_beat(beats[i], 0);
+    wait_idle(3000);
+    check_counters();
+    report("every tag in the grant cycle", section_clean() && distinct_tags == TAGS &&
+           model.count_min[DROP_FREE_TAG] == expected,
+           $sformatf("%0d tags granted to 2-beat requests, a stray beat in each answer's cycle dropped as a free tag, the next beat drained with its data",
+                     distinct_tags));
+
     // ECC injection
     section("ecc single");
     expect_write("ecc single", ADDR_ECC_INJECT, 1, 1'b0);
@@ -1125,6 +1163,39 @@ module tinsnips_rob_tb;
     check_counters();
     report("ecc double", section_clean() && model.count_min[ECC_UNCORRECTABLE] == 1,
            "beat 2 of 4 poisoned, other beats and fields intact, 3 refused");
+
+    // One-beat requests of one tenant walk the four slices, so eight in a row put a single and then a double error
+    // into each slice once
+    section("ecc every slice");
+    foreach (slice_hits[k, i])
+      slice_hits[k][i] = 0;
+    for (int kind = 1; kind <= 2; kind++)
+      for (int i = 0; i < SLICES; i++) begin
+        int corrected = model.count_min[ECC_CORRECTED];
+        int poisoned = model.count_min[ECC_UNCORRECTABLE];
+        expect_write("ecc every slice", ADDR_ECC_INJECT, kind, 1'b0);
+        model.inject = kind;
+        allocate(12, 1, request);
+        if (request == null) begin
+          model.error("ecc every slice", "a one-beat request was refused");
+          break;
+        end
+        slice_hits[kind - 1][request.beats[0].slice]++;
+        send_beat(request.beats[0], 0);
+        take_held(12, beats);
+        wait_idle(200);
+        expect_read("ecc every slice", ADDR_ECC_INJECT, 0, 1'b0);
+        check_counters();
+        expect_true("ecc every slice", request.beats[0].flip == kind &&
+                    model.count_min[ECC_CORRECTED] == corrected + (kind == 1 ? 1 : 0) &&
+                    model.count_min[ECC_UNCORRECTABLE] == poisoned + (kind == 2 ? 1 : 0),
+                    $sformatf("request %0d with ECC_INJECT %0d did not carry the error", i, kind));
+      end
+    foreach (slice_hits[k, i])
+      expect_true("ecc every slice", slice_hits[k][i] == 1,
+                  $sformatf("%0d beats with ECC_INJECT %0d went to slice %0d", slice_hits[k][i], k + 1, i));
+    report("ecc every slice", section_clean(),
+           "a single and a double error in a beat of each of the four slices, counters read after each");
 
     // refusal counter and clearing
     section("counter clear");
@@ -1358,6 +1429,7 @@ module tinsnips_rob_tb;
     rob_beat beats[$];
     int reserve_taken;
     int reserve_refused;
+    int refused_before;
     logic [11:0] unmapped[7] = '{12'h018, 12'h01C, 12'h03C, 12'h0FC, 12'h1C0, 12'h200, 12'hFFC};
 
     power_up();
@@ -1554,6 +1626,29 @@ module tinsnips_rob_tb;
     wait_idle(500);
     check_counters();
     report("cap below reserve", section_clean(), "the cap does not limit requests within the reserve");
+
+    // every CAP register, written, read back and then applied
+    section("cap write and read back");
+    configure_uniform(0, TENANTS - 1, 0, CAP_LIMIT);
+    refused_before = model.count_min[ALLOC_REFUSED];
+    for (int t = 0; t < TENANTS; t++) begin
+      int value = 1 + t % 3;
+      write_cap(t, value);
+      expect_read("cap write and read back", cap_address(t), value, 1'b0);
+      allocate(t, value + 1, request);
+      expect_true("cap write and read back", request == null,
+                  $sformatf("CAP[%0d] = %0d, a %0d-beat request was granted", t, value, value + 1));
+      allocate(t, value, request);
+      expect_true("cap write and read back", request != null,
+                  $sformatf("CAP[%0d] = %0d, a %0d-beat request was refused", t, value, value));
+      release_held();
+      wait_idle(300);
+      write_cap(t, CAP_LIMIT);
+      expect_read("cap write and read back", cap_address(t), CAP_LIMIT, 1'b0);
+    end
+    check_counters();
+    report("cap write and read back", section_clean() && model.count_min[ALLOC_REFUSED] == refused_before + TENANTS,
+           "CAP[0] to CAP[15] read back 1 to 3, a request one beat over refused and counted, one at the cap granted");
   endtask
 
   //----------------------------------------------------------------------------------------------------------------
@@ -1778,6 +1873,7 @@ module tinsnips_rob_tb;
     bit room_before;
     bit room_after;
     int rotation_faults;
+    int append_gaps;
 
     power_up();
 
@@ -1960,6 +2056,43 @@ module tinsnips_rob_tb;
     wait_idle(300);
     check_counters();
     report("waiting tenant", section_clean(), "a tenant with its head missing does not hold up another");
+
+    // A 4-beat append onto a list of 0 to 4 slots. The head beat is sent last, so the list then drains back to back
+    // through the link entries that the append wrote.
+    section("four-beat append");
+    configure_uniform(0, TENANTS - 1, 0, CAP_LIMIT);
+    hold_all_hosts(1'b1);
+    ready_mode = READY_HIGH;
+    append_gaps = 0;
+    count = 0;
+    for (int t = 0; t < TENANTS; t++)
+      for (int length = 0; length <= 4; length++) begin
+        int start;
+        allocate_many(t, 1, length, lists);
+        allocate(t, 4, request);
+        if (granted_count(lists) != length || request == null) begin
+          model.error("four-beat append", $sformatf("tenant %0d: a request was refused", t));
+          release_held();
+          wait_idle(300);
+          continue;
+        end
+        take_held(t, beats);
+        head = beats.pop_front();
+        shuffle(beats);
+        foreach (beats[i])
+          send_beat(beats[i], 0);
+        wait_accepted(beats, 200);
+        wait_cycles(20);
+        send_beat(head, 0);
+        start = cycle;
+        while (head.appear_cycle < 0 && cycle - start < 100)
+          @(negedge clk);
+        watch_gaps_until_idle(200, gaps);
+        append_gaps += gaps;
+        count++;
+      end
+    report("four-beat append", section_clean() && append_gaps == 0,
+           $sformatf("%0d lists of 0 to 4 slots in 16 tenants, %0d gaps while they drained", count, append_gaps));
 
     $display("check R5: not a function of the ports; the placement of the link memories is left to the floorplan checks");
   endtask
