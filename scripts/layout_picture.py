@@ -19,6 +19,7 @@ def box(values):
     x1, y1, x2, y2 = (float(value) for value in values)
     return pya.DBox(x1, y1, x2, y2)
 
+sums = {}
 for line in open(boxes):
     fields = line.split()
     if fields[0] == "die":
@@ -30,6 +31,16 @@ for line in open(boxes):
     else:
         group = fields[1] if fields[1].startswith("u_") else "other"
         top.shapes(layer_of("cells " + group)).insert(box(fields[2:6]))
+        cell_box = box(fields[2:6])
+        total = sums.setdefault(group, [0.0, 0.0, 0])
+        total[0] += cell_box.center().x
+        total[1] += cell_box.center().y
+        total[2] += 1
+
+# Unit names at the centre of their cells
+for group, (x, y, count) in sums.items():
+    if group != "other" and count > 200:
+        top.shapes(layer_of("labels")).insert(pya.DText(group[2:], x / count, y / count))
 
 drawing = png.rsplit(".", 1)[0] + ".oas"
 layout.write(drawing)
@@ -45,7 +56,9 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_name
-    if name == "die":
+    if name == "labels":
+        colour, pattern = "#000000", 1
+    elif name == "die":
         colour, pattern = "#000000", 1
     elif name == "blockage":
         colour, pattern = "#808080", 2
@@ -61,6 +74,9 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "10")
+view.set_config("text-font", "1")
 view.zoom_fit()
 extent = top.dbbox()
 height = max(1, int(size * extent.height() / extent.width()))
