@@ -130,3 +130,6 @@ check-floorplan-bad-top: tinsnips_rob-chains
 
 clean:
 	rm -rf build/rob_slice build/tinsnips_rob
+
+# Protocol models, outside CI
+include model/Makefile

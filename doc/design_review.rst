@@ -99,7 +99,7 @@ Plan review
      - minor
      - The plan states that the setting is twice the estimate and that sign-off lets synthesis reach 1.5 times the
        setting. The planned sizes are corrected from the first synthesis.
-     - ``make tinsnips_rob-synth`` (52,725 cells, 13,214 flops). Sign-off's size check is not yet run.
+     - ``make tinsnips_rob-synth`` (52,709 cells, 13,260 flops). Sign-off's size check is not yet run.
    * - R11
      - Any M7 strap pitch under 30 um puts a strap over the 30 x 30 um keep-out, and the west column's followpins
        reach it.
@@ -170,8 +170,8 @@ Findings of our own work
        corners is an estimate.
      - The constraints derate the SRAM arcs by 10% instead of 5%.
      - Open. No slow or fast view exists.
-   * - The first synthesis of the top (``make tinsnips_rob-synth``) gives 52,725 cells with buffers and ties aside
-       (60,195 in all) and 13,214 flops. The plan's estimate was 18,000, later raised to 25,000 to 35,000, and the
+   * - The first synthesis of the top (``make tinsnips_rob-synth``) gives 52,709 cells with buffers and ties aside
+       (59,953 in all) and 13,260 flops. The plan's estimate was 18,000, later raised to 25,000 to 35,000, and the
        ceiling is 54,000 (1.5 times the ``cells`` setting of 36,000). The estimate left out the second-review fixes
        and the ordering core's per-tenant state, and ``rob_link``, ``rob_alloc`` and ``rob_drain_arb`` alone hold
        32,491 cells.

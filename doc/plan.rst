@@ -589,7 +589,7 @@ sign-off lets the synthesized netlist reach 1.5 times the setting with buffers a
 the slice and 54,000 for the top. The first synthesis of the top is below, and that of the slice is under Staging
 depth.
 
-.. list-table:: Top synthesis by unit (``make tinsnips_rob-synth``, ``synth_stat.txt`` and ``synth_cells.txt``)
+.. list-table:: Top synthesis by unit (``make tinsnips_rob-synth`` on the RTL before the last timing fixes)
    :header-rows: 1
 
    * - Unit
@@ -638,7 +638,7 @@ depth.
      - 52,725
      -
 
-With buffers and ties the top has 60,195 cells. The top comes out at 52,725 cells against the ceiling of 54,000, so
+With buffers and ties the top has 59,953 cells. The top comes out at 52,709 cells against the ceiling of 54,000, so
 it is within 1,300 cells of what sign-off allows. The plan's estimate of 18,000 was made before the second review
 and did not include its fixes (the received flags, the longer write queues and the third head register), nor the
 ordering core's per-tenant state. That state is where the cells go: every tenant's three head registers are compared
@@ -733,11 +733,11 @@ chains. The kit's scan flop has only an inverted output, so the data is inverted
    * - Chains
      - Flops per chain
    * - 0 to 7 (slices)
-     - *measured figure to be added*
+     - 1,693 (``make rob_slice-chains``)
    * - 8 to 10 (top, ``clk``)
-     - *measured figure to be added*
+     - about 4,370 (``make tinsnips_rob-chains``)
    * - 11 (top, ``pclk``)
-     - *measured figure to be added*
+     - 137 (``make tinsnips_rob-chains``)
 
 
 Port timing
@@ -990,7 +990,7 @@ counts are given in all and, in parentheses, with buffers and ties aside. The be
      - 11,528 (10,993), ``make rob_slice-depth2``
    * - Top cells
      - 18,000, raised to 25,000 to 35,000
-     - 60,195 (52,725), ``make tinsnips_rob-synth``
+     - 59,953 (52,709), ``make tinsnips_rob-synth``
    * - Slice cell area and outline at RTL freeze
      - 2,740 um\ :sup:`2`, 100 x 180 um
      - *to be added*
@@ -1014,4 +1014,5 @@ counts are given in all and, in parentheses, with buffers and ties aside. The be
      - *to be added*
    * - SLVT share of cells
      - at most 32%
-     - 4.2% (slice) and 8.7% (top) after synthesis, same runs as the cell counts. The final share is to be added.
+     - 4.2% (slice) and 8.8% (top) after synthesis, same runs as the cell counts; 1.4% and 10.9% placed (runs
+       slice-1 and top-v5 of the runs table). The final share is to be added.

@@ -4,7 +4,7 @@ const
   TENANTS: 2;
   TAGS: 3;
   SLICES: 4;
-  SLOTS: 3;
+  SLOTS: 2;
   MAX_LEN: 2;
   BEATS: 3;
   LIST_MAX: 6;

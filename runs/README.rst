@@ -69,7 +69,17 @@ only, so they are estimates. No run has reached global routing yet, so there is 
      - not run
      - 52,709 logic, 64,904 placed
      - `Top level placed timing <top_placed_timing.rst>`__
+   * - top-2
+     - ``tinsnips_rob``
+     - chains, with the flow's repair stage
+     - -148.6
+     - -19,304
+     - +12.2
+     - not routed
+     - not run
+     - 52,709 logic, 64,907 placed
+     - `Top level placed timing <top_placed_timing.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, and ``tinsnips_rob_placed.png`` the top of run
-top-1. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
+top-2. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the placed database.

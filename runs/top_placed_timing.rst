@@ -137,6 +137,27 @@ check, which the report does not name. Next come the forwarding search into ``lo
 register-port error and the slack (-21 ps), ``alloc_room`` (-18 ps) and the link memory addresses (-13 ps).
 Working out "uses slack" per tenant from registers, as the fit flags are, is the next step to try.
 
+The whole flow
+--------------
+
+The study stage then became the flow's ``repair`` stage, between ``resize`` and detailed placement, and the top
+was built again from synthesis to ``chains`` with ``make tinsnips_rob-chains THREADS=4`` (run top-2). The repair
+stage gave the same figures as ``v5``, but detailed placement gave much of it back:
+
+.. code-block:: text
+
+   repair: worst slack -27.0 ps    total negative slack -8435.1 ps    worst hold slack 11.0 ps
+   detail: worst slack -147.9 ps   total negative slack -13360.4 ps   worst hold slack 12.2 ps
+   chains: worst slack -148.6 ps   total negative slack -19304.2 ps   worst hold slack 12.2 ps
+   max displacement          123.4 u
+
+Repair buffers land over the slices, where no row exists, and detailed placement carries them up to 123 um to the
+nearest free site. The worst path at ``chains`` starts at a link write-queue address flop whose output now drives
+32 fF with a 406 ps slew, into the arbiter's ``lookup_group``. Next come ``drain_ready`` into the output queue count
+(-148 ps) and the same search into other ``lookup_group`` bits. So the top does not yet meet the 55 ps bound
+at its legal placement. The fixes for the next run are placement blockages over the slices for the resizer, and a
+second repair after detailed placement.
+
 Not checked
 -----------
 

@@ -7,7 +7,7 @@ at one 512-bit beat per cycle. Each tenant keeps a reserve of slots and borrows 
 The block runs at 900 MHz in ASAP7 and is built as a top level, `tinsnips_rob`, around four copies of a hardened
 data slice, `rob_slice`, with 26 SRAMs.
 
-![Placed top level](runs/tinsnips_rob_placed.png)
+![Placed top level, cells coloured by unit, SRAMs and slices hatched](runs/tinsnips_rob_placed.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed on their designed floorplans.
 Clock trees, routing, GDS and the full `signoff` run are the next step.
@@ -23,7 +23,7 @@ that exist at the typical corner only.
 | Drain rate, steady state | 460 Gb/s | 460.8 Gb/s | testbench `test=workload` |
 | Head beat to `drain_valid` | 7 cycles (13 pin to pin) | 13 cycles pin to pin | testbench `test=backpressure` |
 | Setup at SS, `rob_slice` placed | WNS no worse than -55 ps at placement | +32.3 ps, TNS 0 | run slice-1 (`make rob_slice-chains`) |
-| Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -27.0 ps, TNS -8.4 ns, after setup repair | run top-v5 |
+| Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -27.0 ps after setup repair, -148.6 ps (TNS -19.3 ns) after detailed placement and chains | runs top-v5 and top-2 (`make tinsnips_rob-chains`) |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 (11,461 without buffers and ties) | `make rob_slice-synth` |
 | Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 (52,709 without buffers and ties) | `make tinsnips_rob-synth` |
 | SLVT share | at most 32% of cells | 1.4% slice, 10.9% top, placed | runs slice-1 and top-v5 |
@@ -41,13 +41,15 @@ Closed for this stage:
   (`signoff run --only lock,design,bench`), and the mutation check passes with two survivors that no port can show
   (`runs/mutants.rst`).
 * Both levels are synthesized at full size and placed on their floorplans, with scan flops and stitched chains.
-  The slice meets 1111 ps at placement. The top, after setup repair, is 27 ps short, within the 55 ps allowed at
-  this stage (`runs/top_placed_timing.rst`).
+  The slice meets 1111 ps at placement.
 * `signoff run --early` passes its groups on both levels, and the floorplan and scan check passes on both placed
   levels and fails on a damaged copy of each.
 
 Open:
 
+* The top's placed timing. After setup repair it is 27 ps short, within the 55 ps allowed at this stage, but
+  detailed placement moves repair buffers off the slices by up to 123 um and leaves it 148.6 ps short at its legal,
+  stitched placement (`runs/top_placed_timing.rst`).
 * Clock trees, routing, antennas, fill and GDS, the slice abstract from a routed slice, and the full `signoff` run
   at both levels and in both modes. Until then nothing is signed off.
 * The top's size: 52,709 cells against a ceiling of 54,000 (1.5 times the `cells` setting of 36,000), because the
