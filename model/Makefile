@@ -33,7 +33,7 @@ model-tools:
 	@command -v rumur >/dev/null 2>&1 || { \
 	  echo "make model: rumur is not installed (Debian package rumur)" >&2; exit 1; }
 
-$(MODEL_BUILD)/%.m: model/rob_messages.m model/rob_pipeline.m | model-tools
+$(MODEL_RUNS:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: model/rob_messages.m model/rob_pipeline.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@test -n "$(MODEL_SOURCE_$*)" || { echo "model: no source for $*" >&2; exit 1; }
 	cp $(MODEL_SOURCE_$*) $@.part

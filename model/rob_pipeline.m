@@ -341,6 +341,41 @@ begin
   end;
 end;
 
+function pointer_matches(var p: pointer_t; var r: reference_entry_t): boolean;
+begin
+  return p.valid & same_slot(p.slot, r.slot) & p.tag = r.token.tag & p.last = r.last;
+end;
+
+function tail_matches(var p: tail_t; var r: reference_entry_t): boolean;
+begin
+  return p.valid & same_slot(p.slot, r.slot);
+end;
+
+-- Pointer registers against the reference list
+function list_registers_match(var ts: tenant_state_t): boolean;
+var length: list_length_t;
+begin
+  length := ts.length;
+  if length = 0 then
+    return !ts.head.valid & !ts.next1.valid & !ts.next2.valid & !ts.tail.valid & !ts.tail_prev.valid;
+  end;
+  if !pointer_matches(ts.head, ts.reference[0])
+     | !tail_matches(ts.tail, ts.reference[length - 1]) then
+    return false;
+  end;
+  if length = 1 then
+    return !ts.next1.valid & !ts.next2.valid & !ts.tail_prev.valid;
+  end;
+  if !pointer_matches(ts.next1, ts.reference[1])
+     | !tail_matches(ts.tail_prev, ts.reference[length - 2]) then
+    return false;
+  end;
+  if length = 2 then
+    return !ts.next2.valid;
+  end;
+  return pointer_matches(ts.next2, ts.reference[2]);
+end;
+
 procedure clear_pointer(var p: pointer_t);
 begin
   undefine p;
@@ -605,11 +640,6 @@ begin
   core.grant.valid := false;
   if input.grant then
     alias ts: core.tenants[input.grant_tenant]; h: o.tenants[input.grant_tenant].head do
-      if !same_slot(h.slot, ts.reference[0].slot) | h.tag != ts.reference[0].token.tag
-         | h.last != ts.reference[0].last then
-        error "head released out of allocation order";
-      end;
-
       core.grant.valid := true;
       core.grant.slot := h.slot;
       core.grant.expected := ts.reference[0].token;
@@ -828,8 +858,13 @@ begin
     error "free tags below the unused reserve";
   end;
   for t: tenant_t do
-    if core.tenants[t].head.valid & core.tenants[t].head.lookup != LOOKUP_NONE then
-      error "H ready bit still waiting for its lookup";
+    alias ts: core.tenants[t] do
+      if !list_registers_match(ts) then
+        error "H, N1, N2 or the tail registers disagree with the order list";
+      end;
+      if ts.head.valid & ts.head.lookup != LOOKUP_NONE then
+        error "H ready bit still waiting for its lookup";
+      end;
     end;
   end;
 
