@@ -1,5 +1,8 @@
 # Protocol models of the ordering core, checked with rumur
 
+# Included from the top Makefile, this file leaves its default goal alone
+MODEL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 MODEL_BUILD := build/model
 MODEL_RUMUR_FLAGS := --threads 4 --pack-state off --set-capacity 4000000000 --counterexample-trace full
 MODEL_CC := gcc
@@ -22,7 +25,7 @@ MODEL_RUNS := rob_messages rob_pipeline rob_pipeline_long rob_pipeline_one_slice
 MODEL_FAULTS := $(sort $(wildcard model/faults/*.patch))
 
 .PHONY: model model-faults model-tools
-.SECONDARY:
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
 
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 	@for run in $(MODEL_RUNS); do \
@@ -66,6 +69,9 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 # or breaks one check, and must make its model fail with the message it names.
 MODEL_FAULT_NAMES := $(basename $(notdir $(MODEL_FAULTS)))
 
+# A fault can trip more than one check, so its run goes on past the first error
+$(MODEL_BUILD)/faults/%.c: MODEL_RUMUR_FLAGS += --max-errors 100
+
 model-faults: $(MODEL_FAULT_NAMES:%=$(MODEL_BUILD)/faults/%.result)
 	@cat $^
 
@@ -84,3 +90,5 @@ $(MODEL_BUILD)/faults/%.result: $(MODEL_BUILD)/faults/%.bin
 	  echo "$*: did not fail with \"$$expect\" (status $$status), see $(MODEL_BUILD)/faults/$*.log" >&2; \
 	  exit 1; \
 	fi
+
+.DEFAULT_GOAL := $(MODEL_DEFAULT_GOAL)

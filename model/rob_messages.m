@@ -41,6 +41,7 @@ type
 
   slot_state_t: enum { FREE, HELD, WRITTEN };
 
+  -- owner is the reference for the checks: the beat that holds the slot
   slot_entry_t: record
     state: slot_state_t;
     owner: token_t;

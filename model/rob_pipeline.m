@@ -41,7 +41,8 @@ type
     index: array [0..MAX_LEN-1] of index_t;
   end;
 
-  -- H, N1 and N2 of a tenant
+  -- H, N1 and N2 of a tenant. A fetched slot waits one cycle, then reads its
+  -- ready flag.
   lookup_t: enum { LOOKUP_NONE, LOOKUP_WAIT, LOOKUP_READ };
   pointer_t: record
     valid: boolean;
@@ -71,6 +72,8 @@ type
     tail_prev: tail_t;
     length: list_length_t;
     next_slice: slice_t;
+
+    -- reference for the checks: the tenant's slots in allocation order
     reference: array [position_t] of reference_entry_t;
   end;
 
@@ -104,6 +107,7 @@ type
     slot: slot_t;
   end;
 
+  -- expected is the beat completed for the slot, for the data check
   read_stage_t: record
     valid: boolean;
     slot: slot_t;
