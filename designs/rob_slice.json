@@ -39,7 +39,8 @@
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=random", "+test=errors", "+test=resets",
-                 "+test=apb", "+test=backpressure", "+test=ordering"]
+                 "+test=apb", "+test=backpressure", "+test=ordering",
+                 "+test=sram_faults +fakeram_read_faults"]
   },
   "spec": "doc/plan.rst",
   "model": null,

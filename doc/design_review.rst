@@ -204,8 +204,11 @@ Findings of our own work
        word (check bits included) and every other double error are reached by no test through the ports.
      - None in the RTL, because the injection is the specification's register. ``check ecc single`` and ``check ecc
        double`` in ``test=errors`` cover the path from the register to ``drain_data``, ``drain_poison`` and the
-       counters.
-     - Open. The other decoder positions are untested.
+       counters. The slice's SRAM models have a read fault map, off unless ``+fakeram_read_faults`` is given, which
+       the slice bench's ``test=sram_faults`` run turns on (see the mutation row below).
+     - Closed for single errors. All 576 bit positions get a single error in ``test=sram_faults``. Double errors
+       are reached at about 15 of the roughly 2,556 pairs of each word, and never as two data bits alone in one
+       word, because every data macro inverts the same bits.
    * - Hold across the slice edge at the fast corner and clock skew between the top's tree and the slices' trees
        were not part of the plan review. Sign-off times the top against the slice's Liberty, not flat.
      - Our flat timing script covers them.
@@ -298,8 +301,16 @@ Findings of our own work
        next read. Mutant 104 lets a write or read that was in flight act in the first cycle of a core reset. The
        read returns nothing, because the read pipeline is held in reset, and the slot that was written is written
        again before it is next read.
-     - Open. The check fails until it is listed as pending with this reason. The ``ECC_INJECT`` row above has the
-       same cause.
+     - Closed for the draw over all modules. ``check sram faults`` (``test=sram_faults``, a run of the slice's
+       bench with ``+fakeram_read_faults``) turns on a read fault map in the ``fakeram_256x128`` and
+       ``fakeram_256x64`` models, which inverts a fixed set of stored bits chosen by the slot index, and drains one
+       4-beat request on each of the 256 tags. ``ECC_CORRECTED`` and ``ECC_UNCORRECTABLE`` are checked at 288 and
+       736. In ``signoff run signoff/rob_slice.toml --only lock,design,bench,coverage,mutants -j 4`` the new run
+       catches all six decoder survivors: 30 of 30 over all modules (24 before), 18 of 20 in control logic
+       (mutants 99 and 104 survive, for the reasons given), and the eight runs take 31.1 s. A deliberately wrong
+       expectation in the new test (a lone double error expected corrected) failed the bench. The bench keeps its
+       own copy of the fault map, so a disagreement with the models fails the run, but the same wrong change to
+       both would not. The top's bench runs do not include the new run.
    * - The slice of run slice-2 missed hold by 18.5 ps at sign-off, in both modes and at every corner. The flow
        repaired hold at SS only, with 10 ps of margin that routing used up, and nothing looked at FF.
      - The stages from the clock tree on load FF beside SS, so hold is repaired at both. A timing ECO stage after

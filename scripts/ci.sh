@@ -39,10 +39,10 @@ signoff_step() {
 
 # Function checks run beside the flow, on cores of their own
 function_checks() {
-  signoff_step signoff/tinsnips_rob.toml --only lock,design,bench,mutants -j 6 \
+  signoff_step signoff/tinsnips_rob.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci-top-function > build/ci/top-function.log 2>&1
   echo $? > build/ci/top-function.status
-  signoff_step signoff/rob_slice.toml --only lock,design,bench -j 6 \
+  signoff_step signoff/rob_slice.toml --only lock,design,bench,coverage -j 6 \
     --out build/signoff/ci-slice-function > build/ci/slice-function.log 2>&1
   echo $? > build/ci/slice-function.status
 }

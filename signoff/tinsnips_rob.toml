@@ -1,6 +1,8 @@
 # Top level with four hardened slices
 include = "signoff/tinsnips_rob.limits.toml"
 design = "design.json"
+# Four slices and 66,000 cells of its own: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/tinsnips_rob/synth.v"

@@ -218,6 +218,10 @@ package rob_model_pkg;
     int ready_low_until = 0;
     int reset_grace = 4;
 
+    // Outcome of a beat stored at each slot index under the SRAM models' read faults: 0 clean, 1 corrected,
+    // 2 poisoned. The slot index of a beat is its tag in every slice.
+    int read_fault[TAGS] = '{default: 0};
+
     // drain port state
     rob_beat shown;
     int shown_tenant = 0;
@@ -548,7 +552,7 @@ package rob_model_pkg;
       beat = request.beats[index];
       beat.stored = data;
       beat.accept_cycle = k;
-      beat.flip = inject;
+      beat.flip = inject != 0 ? inject : read_fault[tag];
       inject = 0;
       accepted++;
       return COMP_ACCEPT;

@@ -2296,6 +2296,117 @@ module tinsnips_rob_tb;
   endtask
 
   //----------------------------------------------------------------------------------------------------------------
+  // sram_faults
+  //----------------------------------------------------------------------------------------------------------------
+
+  // Bits that the SRAM models invert on a read of this slot index under +fakeram_read_faults, as data and check
+  // bits of the eight words of a beat. The four data macros of a slice share one map, so word w sees the data
+  // flips of half w % 2.
+  function automatic void read_fault_bits(int address, output logic [511:0] data_flips,
+                                          output logic [63:0] check_flips);
+    int region = address / 64;
+    int step = address % 64;
+    data_flips = '0;
+    check_flips = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (region != 1)
+        data_flips[64 * w + step] = 1'b1;
+      if (region == 3 && w % 2 == step % 2)
+        data_flips[64 * w + (3 * step + 1) % 64] = 1'b1;
+      if (region == 1 && step < 8)
+        check_flips[8 * w + step] = 1'b1;
+      if (region == 1 && step >= 8 && w == (step - 8) / 7) begin
+        check_flips[8 * w + (step - 8) % 7] = 1'b1;
+        check_flips[8 * w + ((step - 8) % 7 + 1 + w % 7) % 8] = 1'b1;
+      end
+      if (region == 2 && w == step % 8)
+        check_flips[8 * w + (step / 8 + step) % 8] = 1'b1;
+    end
+  endfunction
+
+  task automatic test_sram_faults();
+    rob_request requests[$];
+    rob_beat beats[$];
+    logic [511:0] data_flips;
+    logic [63:0] check_flips;
+    int weight[8];
+    int doubles;
+    bit single_seen[8][72];
+    int singles;
+    int lone_doubles[8];
+    int fewest_lone_doubles;
+    int corrected_slots;
+    int poisoned_slots;
+
+    power_up();
+    if (!$test$plusargs("fakeram_read_faults")) begin
+      model.error("sram faults", "+fakeram_read_faults is not set, so the SRAM models invert no bits");
+      return;
+    end
+    end_quiet();
+    dma_mode = DMA_SCRIPT;
+    hold_all_hosts(1'b1);
+    ready_mode = READY_HIGH;
+
+    // Expected outcome of each slot index
+    // A beat is poisoned when any word has two errors, else corrected. Singles are counted only in beats that
+    // drain unpoisoned, and doubles only where they are the one uncorrectable word of the beat, because only
+    // those show a decoder fault at the ports.
+    section("sram faults");
+    foreach (single_seen[w, position])
+      single_seen[w][position] = 1'b0;
+    lone_doubles = '{default: 0};
+    corrected_slots = 0;
+    poisoned_slots = 0;
+    for (int address = 0; address < TAGS; address++) begin
+      read_fault_bits(address, data_flips, check_flips);
+      doubles = 0;
+      for (int w = 0; w < 8; w++) begin
+        weight[w] = $countones(data_flips[64 * w +: 64]) + $countones(check_flips[8 * w +: 8]);
+        if (weight[w] >= 2)
+          doubles++;
+      end
+      model.read_fault[address] = doubles > 0 ? 2 : 1;
+      if (doubles > 0)
+        poisoned_slots++;
+      else
+        corrected_slots++;
+      for (int w = 0; w < 8; w++) begin
+        if (doubles == 0 && weight[w] == 1)
+          for (int position = 0; position < 72; position++)
+            if (position < 64 ? data_flips[64 * w + position] : check_flips[8 * w + position - 64])
+              single_seen[w][position] = 1'b1;
+        if (doubles == 1 && weight[w] >= 2)
+          lone_doubles[w]++;
+      end
+    end
+    singles = 0;
+    foreach (single_seen[w, position])
+      singles += int'(single_seen[w][position]);
+    fewest_lone_doubles = lone_doubles[0];
+    foreach (lone_doubles[w])
+      if (lone_doubles[w] < fewest_lone_doubles)
+        fewest_lone_doubles = lone_doubles[w];
+
+    // Every slot index in all four slices
+    allocate_many(3, 4, TAGS, requests);
+    expect_true("sram faults", granted_count(requests) == TAGS,
+                $sformatf("%0d of %0d 4-beat requests granted", granted_count(requests), TAGS));
+    take_held(3, beats);
+    shuffle(beats);
+    foreach (beats[i])
+      send_beat(beats[i], 0);
+    wait_idle(6000);
+    check_counters();
+    report("sram faults", section_clean() && singles == 8 * 72 && fewest_lone_doubles > 0 &&
+           model.count_min[ECC_CORRECTED] == SLICES * corrected_slots &&
+           model.count_min[ECC_UNCORRECTABLE] == SLICES * poisoned_slots,
+           $sformatf("%0d beats, %0d corrected and %0d poisoned; %0d of 576 single-bit positions corrected, at least %0d lone double errors in each word",
+                     model.drained, model.count_min[ECC_CORRECTED], model.count_min[ECC_UNCORRECTABLE], singles,
+                     fewest_lone_doubles));
+  endtask
+
+  //----------------------------------------------------------------------------------------------------------------
   // Run
   //----------------------------------------------------------------------------------------------------------------
   initial begin
@@ -2314,6 +2425,7 @@ module tinsnips_rob_tb;
       "apb": test_apb();
       "backpressure": test_backpressure();
       "ordering": test_ordering();
+      "sram_faults": test_sram_faults();
       default: model.error("bench", {"unknown test ", test_name});
     endcase
 
