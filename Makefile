@@ -36,7 +36,7 @@ $(1)-$(2): $(1)-$(3) $(5)
 endef
 
 # $(call level_flow,LEVEL,FLOORPLAN INPUTS,FLOORPLAN TARGETS,GDS INPUTS,GDS TARGETS,
-#   ENVIRONMENT TO ROUTE,ECO INPUTS,ECO TARGETS,ENVIRONMENT FROM ECO)
+#   ENVIRONMENT TO REPAIR,TREE INPUTS,TREE TARGETS,ENVIRONMENT FROM THE TREE)
 define level_flow
 $(1)-synth: kit
 	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-synth build/$(1)/synth.v \
@@ -50,9 +50,9 @@ $(call openroad_stage,$(1),resize,place,,,$(6))
 $(call openroad_stage,$(1),detail,resize,,,$(6))
 $(call openroad_stage,$(1),chains,detail,,,$(6))
 $(call openroad_stage,$(1),repair,chains,,,$(6))
-$(call openroad_stage,$(1),cts,repair,,,$(6))
-$(call openroad_stage,$(1),groute,cts,,,$(6))
-$(call openroad_stage,$(1),route,groute,,,$(6))
+$(call openroad_stage,$(1),cts,repair,$(7),$(8),$(9))
+$(call openroad_stage,$(1),groute,cts,$(7),$(8),$(9))
+$(call openroad_stage,$(1),route,groute,$(7),$(8),$(9))
 $(call openroad_stage,$(1),eco,route,$(7),$(8),$(9))
 $(1)-final: $(1)-eco $(8)
 	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-final build/$(1)/final.odb \
@@ -64,9 +64,10 @@ $(1)-gds: $(1)-final $(5)
 	  build/$(1)/final.def $(4)
 endef
 
-# The top is placed and routed against the views of the slice after its clock
-# tree, so that it can start before the slice is routed. Its ECO and final
-# stages read the routed slice's views.
+# The top is placed against the views of the slice after its clock tree, so
+# that it can start before the slice is routed. From its own clock tree on it
+# reads the routed slice's views: the post-CTS views give a larger insertion
+# delay than the routed slice has, and a tree balanced to them is off by that.
 slice_views = build/rob_slice/$(1)/rob_slice.lef \
 	$(foreach corner,slow typical fast,build/rob_slice/$(1)/rob_slice_$(corner).lib)
 SLICE_VIEWS := $(call slice_views,abstract)
@@ -164,11 +165,13 @@ check-floorplan-bad-top: tinsnips_rob-chains
 	done
 	@echo "check-floorplan-bad-top: every check failed on the damaged top, as it must"
 
-# Both levels to GDS, their sign-off runs and the project's own checks
-OWN_CHECKS ?= check-floorplan
+# Both levels to GDS, their sign-off runs and the project's own checks, the
+# scan and reset simulations on the routed netlists
+OWN_CHECKS ?= check-floorplan gatesim flat-timing check-targets
 .PHONY: signoff
 signoff: rob_slice-gds tinsnips_rob-gds
-	OWN_CHECKS="$(OWN_CHECKS)" THREADS=$(THREADS) scripts/signoff.sh
+	OWN_CHECKS="$(OWN_CHECKS)" THREADS=$(THREADS) GATESIM_SLICE_DB=build/rob_slice/final.odb \
+	  GATESIM_TOP_DB=build/tinsnips_rob/final.odb scripts/signoff.sh
 
 clean:
 	rm -rf build/rob_slice build/tinsnips_rob

@@ -497,3 +497,10 @@ Delays count from the mean clock arrival at the block's registers. Every output 
 In the change-order revision the drain pins move to the east half of the south edge, the completion input delay
 rises to 590 ps and the drain output delay to 555 ps. The completion inputs already go straight into port registers
 and the drain outputs come straight from port registers, so the logic is the same in both revisions.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``01dc191``, the last change to ``rtl/``. From there on the RTL changes only for a
+reason that a report, a review or a failing test gives, and each such change names its reason in the commit and in
+the design review. The testbench, the SRAM models and the checks may still grow.

@@ -1,44 +1,85 @@
-Top level clock tree, first try
-===============================
+Top level clock tree
+====================
 
-Run top-4 built the top from synthesis through the ``repair`` stage against the views of the slice after its
-clock tree (``make tinsnips_rob-repair`` with ``SLICE_VIEWS=abstract-cts``, flow of commit ``a398de2``), and
-then tried the ``cts`` stage.
+The top's tree has to bring three kinds of sink to one arrival: 5,833 registers, 77 clock gates that drive up to
+518 registers each, and four slices whose own trees add 209 to 306 ps (SS) inside them. The runs below were made
+on the repaired placement of run top-4 (``build/tinsnips_rob/repair.odb``), with the routed slice's views.
 
-Placement
----------
+Run top-4: the stock tree
+-------------------------
 
-.. code-block:: text
-
-   repair, after the first legalization:  worst slack -91.1 ps   total negative slack -39.6 ns
-   repair, after the second round:        worst slack -30.7 ps   total negative slack -8.96 ns
-                                          worst hold slack +12.0 ps   cells 65,280 (SLVT 12.3%)
-
-The top meets the bound of 55 ps at its legal, stitched placement, as run top-3 did against the routed slice's
-views. The stages took 215 s (synthesis), 202 s (placement), 897 s (detailed placement) and 925 s (repair).
-
-Clock tree
-----------
-
-The first try stopped in the new SRAM step: the search for register leaves ended at the clock port's buffer, which
-is not a tree buffer, and found none. With that fixed, each SRAM clock pin found a leaf 11 to 116 um away, but the
-tree itself was far off:
+With every sink left on the clock, the tree builder puts the four slices and all 77 clock gates on one macro tree
+("clk for macros 81 sinks") and the registers on a second. It balances the register tree to the slices' insertion
+delay (353 ps at SS in the post-CTS views) with a chain of 24 delay buffers, but the clock gates stay at the
+slices' pin arrival, 400 to 540 ps, while the registers behind them arrive 600 ps later.
 
 .. code-block:: text
 
    after the tree, before repair:   worst slack -403.2 ps   worst hold slack -389.5 ps (FF)
    setup skew, clk:  1139.5 at u_drain_out/return_valid  against  535.7 at u_drain_out/u_port_gate.u_icg/CLK
 
-Register arrivals on ``clk`` spread from 733 ps (``u_comp_in/slice_wr_data``) to 1,140 ps (``u_drain_out``).
-Reading the tree back showed why. The tree builder puts the four slices and all 77 clock gates on one macro tree,
-apart from the 5,833 registers. It balances the register tree to the slices' insertion delay (353 ps at SS in
-their views) with a chain of 24 delay buffers, but the clock gates stay at the slices' pin arrival, about 400 to
-540 ps, while the registers behind them arrive 600 ps later. Every path into a clock gate's enable is then about
-400 ps short. The stage was stopped in setup repair.
+Trials on the same database
+---------------------------
 
-Not done
---------
+Each trial was a script run on ``repair.odb`` up to the built tree, read with the flow's arrival report
+(``report_clock_arrivals``) and a listing of the worst paths. None of them saved a stage.
 
-The next step is to keep the clock gates off the macro tree, or to build the tree without the slices and hang
-each slice's clock pin on a net whose arrival is the registers' less the slice's insertion delay. Neither was
-tried in this session, so the top has no clock tree, routing, GDS or sign-off run yet.
+1. Slices and SRAMs taken off the clock before the tree. The clock gates still form a macro tree of their own, and
+   the builder balanced the registers to it with 10 delay buffers on the register trunk (170 ps) and 50 more
+   elsewhere. Registers arrived from 592 to 740 ps, a few ``rob_drain_out`` registers at 867 to 873 ps, and the
+   link SRAMs, hung on one leaf 59 to 116 um away, at 910 to 990 ps. Worst setup -372.6 ps (``drain_ready`` to the
+   port gate's enable), worst hold -327.7 ps (the SRAMs' inputs).
+2. As 1, with ``-no_insertion_delay`` and the 12 gates of more than 20 registers split into 300 copies, one for
+   each cluster of 20. The builder still put a root and two leaf buffers behind each copy, so every gate was 150 ps
+   ahead of its registers. Registers at 450 to 590 ps, gated registers at 610 to 720 ps. Worst setup -636.7 ps:
+   the copies' shared enable had been left unbuffered (``repair_design`` ran before any parasitics were
+   estimated, and changed nothing), and one NOR2 drove 27 enables with a 970 ps slew.
+3. As 2, with the buffers behind every gate removed, so that each gate drives its cluster like a leaf buffer
+   (ICGx4 for more than 8 registers, ICGx2 otherwise). 377 gated nets were collapsed and 1,424 buffers removed.
+   The mean register arrival is 549.9 ps.
+
+The slices and SRAMs are hung on the finished tree by ``after_clock_tree`` in ``flow/tinsnips_rob/cts.tcl``. Each
+SRAM gets a BUFx12f beside its clock pins, fed by the tree net that brings them nearest the mean register arrival
+(three candidates are tried with the timer). The slices get a small tree of their own, a BUFx12f at the clock port,
+one between each pair and one beside each clock pin, and BUFx4 delay buffers make up what is still short of the
+mean register arrival less the slice's insertion delay (the mid-point of its view's ``min_clock_tree_path`` and
+``max_clock_tree_path`` at SS, 257.6 ps). Hung on the register tree's trunk instead, the slices came 44 ps late
+with a root buffer of their own and 65 ps late without, because the trunk is already 171 ps into the tree.
+
+Run top-5: the flow stage, stopped
+----------------------------------
+
+``make tinsnips_rob-cts`` with trial 3 and the trunk-fed slices. The slices' pins arrived at 357 to 360 ps against
+292.3. After the tree, worst setup was -193.6 ps with 1,043 failing endpoints. Setup repair then ran for 55
+minutes without reaching its first progress line: a stack sample showed every thread in the timer's required-time
+update. The run was stopped.
+
+Run top-6: bounded setup repair, stopped
+----------------------------------------
+
+``make tinsnips_rob-cts`` with the port-fed slice tree and setup repair bounded to 200 moves. The tree and the
+hung macros came out as in top-7 below. The bounded repair had not printed its first line after 15 minutes, and a
+stack sample showed the repair in the timer's arrival update. The run was stopped.
+
+Run top-7: the flow stage
+-------------------------
+
+``make tinsnips_rob-cts`` (1,524 s) with the port-fed slice tree, hold repair at SS and FF, and no setup repair
+(``setup_repair_args`` left empty in ``flow/tinsnips_rob/cts.tcl``, ``groute.tcl`` and ``eco.tcl``). Setup at the
+top is left to a later pass, so this run's setup figures stand as misses.
+
+.. code-block:: text
+
+   registers on clk at 549.9 ps mean, slice insertion delay 257.6 ps
+   u_slice0/clk at 290.2 ps, u_slice1/clk at 289.9 ps, u_slice2/clk and u_slice3/clk at 314.8 ps, against 292.3
+   link SRAMs at 550.7 to 583.8 ps, tag table SRAMs at 551.6 to 579.3 ps, against 549.9
+   after the tree, before repair:   worst slack -181.3 ps   TNS -86.35 ns   1,004 failing endpoints
+                                    worst hold slack -125.1 ps (SS), -108.0 ps (FF), 3,215 endpoints
+   hold repair:                     8,385 buffers (+0.7% area)
+   after legalization:              worst slack -186.7 ps   TNS -87.59 ns
+                                    worst hold slack -2.9 ps (SS), -32.8 ps (FF)   cells 74,560
+
+The worst setup path runs from ``drain_ready`` through the drain port's ready logic to the enables of the entry
+gates. Its input budget counts from the mean register arrival, while the gates are clocked about 60 ps earlier than
+the registers behind them, and the enable now reaches 182 gate copies. Legalizing the hold buffers moved cells
+and cost 33 ps of FF hold, which the later stages repair again.

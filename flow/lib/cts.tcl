@@ -10,6 +10,9 @@ open_stage repair {slow fast}
 if {[file exists flow/$::env(LEVEL)/cts.tcl]} {
   source flow/$::env(LEVEL)/cts.tcl
 }
+if {![info exists setup_repair_args]} {
+  set setup_repair_args {-repair_tns 100}
+}
 if {[llength [info procs before_clock_tree]]} {
   before_clock_tree
 }
@@ -30,7 +33,9 @@ report_clock_skew -digits 1 > $build/reports/cts_skew.txt
 report_clock_arrivals $build/reports/cts_arrivals.txt
 report_timing_summary $build/reports/cts_tree.txt
 
-repair_timing -setup -repair_tns 100
+if {[llength $setup_repair_args]} {
+  repair_timing -setup {*}$setup_repair_args
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement {*}[expr {[info exists detail_max_displacement] ? [list -max_displacement $detail_max_displacement] : {}}]
 check_placement -verbose

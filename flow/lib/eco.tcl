@@ -19,6 +19,7 @@ open_stage route
 # A level may leave slew misses to sign-off's list (eco_repair_slew 0 in its
 # flow/LEVEL/eco.tcl)
 set eco_repair_slew 1
+set setup_repair_args {-repair_tns 100}
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
   source flow/$::env(LEVEL)/eco.tcl
 }
@@ -79,8 +80,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
 }
 repair_design
-if {$setup_slack < 0} {
-  repair_timing -setup -repair_tns 100
+if {$setup_slack < 0 && [llength $setup_repair_args]} {
+  repair_timing -setup {*}$setup_repair_args
 }
 # Hold buffers only where hold is missed. Bringing the slice from +4.5 ps to
 # its 10 ps margin changed 611 nets, and the write pins' corner of the north

@@ -3,6 +3,13 @@
 source flow/lib/open.tcl
 open_stage cts
 
+# A level may bound or leave out its setup repair (setup_repair_args in
+# flow/LEVEL/groute.tcl)
+set setup_repair_args {-repair_tns 100}
+if {[file exists flow/$::env(LEVEL)/groute.tcl]} {
+  source flow/$::env(LEVEL)/groute.tcl
+}
+
 set_global_routing_layer_adjustment $signal_bottom_layer-$max_layer $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -21,7 +28,9 @@ detailed_placement {*}[expr {[info exists detail_max_displacement] ? [list -max_
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+if {[llength $setup_repair_args]} {
+  repair_timing -setup {*}$setup_repair_args
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement {*}[expr {[info exists detail_max_displacement] ? [list -max_displacement $detail_max_displacement] : {}}]

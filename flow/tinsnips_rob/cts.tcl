@@ -1,90 +1,392 @@
-# Top level: SRAM clock pins off the tree while it is built
+# Top level: clock gates split, macros off the tree while it is built
 #
-# The tree builder puts the SRAMs on a macro tree of their own, which clocked
-# the link memories 270 ps ahead of the registers that drive their addresses.
-# We take their clock pins off before the tree is built and hang each on the
-# nearest leaf of its own clock's register tree afterwards, or where no flop
-# hangs on that clock ungated, on the nearest net that feeds its clock gates.
+# Left to itself, the tree builder puts the slices and all 77 clock gates on a
+# macro tree, balances the register tree to the slices' insertion delay and
+# leaves each gate several hundred ps ahead of the registers behind it. Here the
+# large gates are split first, so that each drives one register cluster like a
+# leaf buffer, and the tree is built over registers and gates alone. The slices
+# and SRAMs are then hung on the built tree at the arrival that balances them.
 
 set sram_masters {fakeram7_256x32 fakeregfile_128x64}
+set gate_cluster_size $cts_cluster_size
+
+# No setup repair after the tree. With 377 gated nets and both corners loaded,
+# a pass spent 55 minutes in the timer's updates without reaching its first
+# report, and one bounded to 200 moves had not reached it after 15.
+set setup_repair_args {}
+
+# Gates and registers on one tree, without the slices' insertion delay
+rename clock_tree_synthesis stock_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+  stock_clock_tree_synthesis {*}$args -no_insertion_delay
+}
+
+# Sinks of a net split into groups of at most size, halving along the longer
+# side of their bounding box
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend points [list $iterm $x $y]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted {}
+  foreach point [lsort -integer -index $index $points] {
+    lappend sorted [lindex $point 0]
+  }
+  # Halves in multiples of size, so that no group is left small
+  set groups [expr {([llength $sorted] + $size - 1) / $size}]
+  set half [expr {($groups / 2) * $size}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Each gate with more than a cluster of registers is copied, one copy per
+# cluster, each placed at its cluster's centre. The copies share the gate's
+# clock, enable and test enable.
+proc split_clock_gates {} {
+  global gate_cluster_size
+  set block [ord::get_db_block]
+  set copies 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $gate_cluster_size} continue
+    incr split
+    set groups [split_by_location $sinks $gate_cluster_size]
+    lassign [centre_of [lindex $groups 0]] x y
+    $inst setLocation $x $y
+    set number 0
+    foreach group [lrange $groups 1 end] {
+      incr number
+      set name "[$inst getName]_copy$number"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        set source [[$inst findITerm $pin] getNet]
+        if {$source ne "NULL"} {
+          [$copy findITerm $pin] connect $source
+        }
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_copy$number"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [centre_of $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "cts: $split clock gates split, $copies copies added"
+}
 
 proc before_clock_tree {} {
-  global sram_masters sram_clock_pins
-  set sram_clock_pins {}
-  foreach master $sram_masters {
+  global sram_masters macro_clock_pins
+  split_clock_gates
+  # The enables now fan out to every copy
+  estimate_parasitics -placement
+  repair_design
+
+  set macro_clock_pins {}
+  foreach master [concat $sram_masters rob_slice] {
     foreach inst [instances_of $master] {
       foreach pin {clk wclk rclk} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+        lappend macro_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName] $master]
         $iterm disconnect
       }
     }
   }
-  puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+  puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 }
 
-# Nets of the buffer tree below a root, the port buffer included, that drive
-# flops directly, or failing those, clock gates. A gate's output is never taken: the SRAM must not stop
-# with the gate.
-proc clock_leaf_nets {root} {
-  set leaves {}
-  set gate_leaves {}
+# Nets of the buffer tree below a root, with the buffer that drives each. Gate
+# outputs are never taken: a macro must not stop with a gate.
+proc tree_nets {root} {
+  set found {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set sinks 0
-    set gates 0
+    set driver NULL
     foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+        continue
+      }
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
         }
-      } elseif {[string match DFF* $master] || [string match SDF* $master]} {
-        incr sinks
-      } elseif {[string match ICG* $master]} {
-        incr gates
       }
     }
-    if {$sinks} {
-      lappend leaves $net
-    } elseif {$gates} {
-      lappend gate_leaves $net
+    if {$driver ne "NULL"} {
+      lappend found [list $net $driver]
     }
   }
-  return [expr {[llength $leaves] ? $leaves : $gate_leaves}]
+  return $found
+}
+
+proc pin_arrival {iterm} {
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {[get_property [get_pins $name] arrival_max_rise]}]
+}
+
+# Mean arrival at the clock pins of the clock's registers, macros left out
+proc register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fake* $master] || [string match ICG* $master] || $master eq "rob_slice"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Mid-point of the slice's internal clock latency at the slow corner, from its view
+proc slice_insertion_delay {} {
+  set channel [open [macro_lib rob_slice slow]]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise[^\{]*\{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "cts: no $type in the slice's view"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc place_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Delay buffers just ahead of a macro clock pin make up what is short of its
+# target. Each BUFx4 adds about 16 ps at SS.
+proc pad_to_target {iterm target name} {
+  set delays 0
+  while {[pin_arrival $iterm] < $target - 8.0 && $delays < 16} {
+    incr delays
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] \
+      -load_pins [get_pins [pin_name $iterm]] -buffer_name ${name}_delay$delays \
+      -net_name ${name}_delay${delays}_net
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s at %.1f ps against %.1f, %d delay buffers" [pin_name $iterm] \
+    [pin_arrival $iterm] $target $delays]
+}
+
+# The slices get a small tree of their own, from a buffer beside the clock
+# port: one buffer between each pair and one beside each clock pin, then delay
+# to the target. Hung on the register tree's trunk instead, they came 65 ps late.
+proc hang_slices {iterms root target} {
+  set port [lindex [$root getBTerms] 0]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set top [place_buffer clkslice_root $port_x $port_y $root]
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set points [lsort -integer -index 1 $points]
+  set pairs [list [lrange $points 0 1] [lrange $points 2 end]]
+  set index 0
+  foreach pair $pairs {
+    set pair_x 0
+    set pair_y 0
+    foreach point $pair {
+      incr pair_x [lindex $point 1]
+      incr pair_y [lindex $point 2]
+    }
+    set pair_net [place_buffer clkslice_pair$index [expr {$pair_x / [llength $pair]}] \
+      [expr {$pair_y / [llength $pair]}] $top]
+    foreach point $pair {
+      lassign $point iterm x y
+      set name clkslice_[string map {\\ {}} [[$iterm getInst] getName]]
+      set net [place_buffer $name $x $y $pair_net]
+      $iterm connect $net
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  foreach iterm $iterms {
+    pad_to_target $iterm $target clkslice_[string map {\\ {}} [[$iterm getInst] getName]]
+  }
+}
+
+# An SRAM gets one buffer beside its clock pins, driven from the nearby tree
+# net that brings them nearest the registers' arrival
+proc hang_sram {iterms root target} {
+  set inst [[lindex $iterms 0] getInst]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set ranked {}
+  foreach entry [tree_nets $root] {
+    lassign $entry candidate driver
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set estimate [expr {[pin_arrival $driver] + 25.0 + 0.5 * $distance}]
+    lappend ranked [list [expr {abs($target - $estimate) + 0.5 * $distance}] $candidate]
+  }
+  set name clksram_[string map {/ _ . _ \\ {} [ {} ] {}} [$inst getName]]
+  set net [place_buffer $name $x $y [lindex [lsort -real -index 0 $ranked] 0 1]]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set buffer_input [[[ord::get_db_block] findInst $name] findITerm A]
+  set best {}
+  foreach choice [lrange [lsort -real -index 0 $ranked] 0 2] {
+    set candidate [lindex $choice 1]
+    $buffer_input disconnect
+    $buffer_input connect $candidate
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival [lindex $iterms 0]] - $target)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $candidate]
+    }
+  }
+  $buffer_input disconnect
+  $buffer_input connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts "cts: [$inst getName] on [[lindex $best 1] getName]"
+  foreach iterm $iterms {
+    pad_to_target $iterm $target $name
+  }
+}
+
+# The tree builder puts a root and leaf buffers behind every gate, which leaves
+# the gate 150 ps ahead of its registers and takes that from every path into
+# its enable. Each gate drives its cluster itself instead, as a leaf buffer
+# would, and is sized for it.
+proc collapse_gate_trees {} {
+  set block [ord::get_db_block]
+  set collapsed 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set buffers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$current getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {[string match clk* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+          lappend buffers $load
+          set output [[$load findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        } elseif {[string match clkload* [$load getName]]} {
+          lappend buffers $load
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    set master [expr {[llength $sinks] > 8 ? "ICGx4_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {![llength $buffers]} continue
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    foreach buffer $buffers {
+      set output [$buffer findITerm Y]
+      set output_net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      odb::dbInst_destroy $buffer
+      if {$output_net ne "NULL" && $output_net ne $net} {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    }
+    incr collapsed
+  }
+  puts "cts: $collapsed gate trees collapsed, $removed buffers removed"
 }
 
 proc after_clock_tree {} {
-  global sram_clock_pins
+  global macro_clock_pins
   set block [ord::get_db_block]
-  foreach entry $sram_clock_pins {
-    lassign $entry inst_name pin root_name
+  collapse_gate_trees
+  estimate_parasitics -placement
+  set registers [register_arrival clk]
+  set insertion [slice_insertion_delay]
+  puts [format "cts: registers on clk at %.1f ps mean, slice insertion delay %.1f ps" $registers $insertion]
+  set slices {}
+  set srams {}
+  foreach entry $macro_clock_pins {
+    lassign $entry inst_name pin root_name master
     set iterm [[$block findInst $inst_name] findITerm $pin]
-    lassign [$iterm getAvgXY] found x y
-    set best NULL
-    set best_distance 0
-    foreach net [clock_leaf_nets [$block findNet $root_name]] {
-      foreach driver [$net getITerms] {
-        if {[$driver getIoType] ne "OUTPUT"} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
+    set root [$block findNet $root_name]
+    if {$master eq "rob_slice"} {
+      lappend slices $iterm
+    } else {
+      dict lappend srams $inst_name $iterm
     }
-    if {$best eq "NULL"} {
-      error "cts: no register leaf of $root_name for $inst_name/$pin"
-    }
-    $iterm connect $best
-    puts "cts: $inst_name/$pin on [$best getName], driver [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  }
+  hang_slices $slices $root [expr {$registers - $insertion}]
+  dict for {inst_name iterms} $srams {
+    hang_sram $iterms $root $registers
   }
 }
