@@ -1033,6 +1033,13 @@ The top is placed and routed against views of the slice written after its clock 
 ``final`` stages read the views of the routed slice, and the ECO repairs what the difference moves.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``01dc191``, the last change to ``rtl/``. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit and in the design review. At the freeze the slice holds
+52.45% of its 17,374 um\ :sup:`2` core (cells and SRAMs) on a 100 x 180 um die.
+
 Measured figures
 ----------------
 
@@ -1057,7 +1064,8 @@ counts are given in all and, in parentheses, with buffers and ties aside. The be
      - 59,953 (52,709), ``make tinsnips_rob-synth``
    * - Slice cell area and outline at RTL freeze
      - 2,740 um\ :sup:`2`, 100 x 180 um
-     - *to be added*
+     - 2,729 um\ :sup:`2` of cells, 52.45% of the 17,374 um\ :sup:`2` core with the SRAMs, on the 100 x 180 um
+       die (run slice-3, ``signoff run signoff/rob_slice.toml -j 6 --record``)
    * - Die outline
      - 510 x 255 um
      - *to be added*
@@ -1072,10 +1080,10 @@ counts are given in all and, in parentheses, with buffers and ties aside. The be
      - 13 cycles, one- and four-beat requests of eight tenants
    * - Power, slice and top
      - macros as above
-     - *to be added*
+     - 43.66 mW slice (run slice-3, sign-off); top *to be added*
    * - Static IR drop, slice and top
      - within 1% and 2%
-     - *to be added*
+     - 0.51% slice (run slice-3, sign-off); top *to be added*
    * - SLVT share of cells
      - at most 32%
      - 4.2% (slice) and 8.8% (top) after synthesis, same runs as the cell counts; 1.4% and 10.9% placed (runs

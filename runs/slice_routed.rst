@@ -141,3 +141,13 @@ pending list. slack passed all 36 items, gatesim all 14 runs, and lvs, routing a
    router violations 0             drc violations    0
 
 Open: ``electrical`` (7 of 13 items, slew) and ``mutants`` (one of two draws, 24 of 30 caught).
+
+Second sign-off run of slice-3
+------------------------------
+
+The layout of run slice-3 was signed off again after the SRAM models got their read fault map and the slice bench
+its ``test=sram_faults`` run (``signoff run signoff/rob_slice.toml -j 6 --record``, 2,481 s on a shared machine).
+It ended SIGNOFF OPEN with 26 checks passed. The mutation check now passes, 30 of 30 over all modules and 18 of 20
+in control logic, and gatesim passes 16 of 16 with the new run on both netlists. The only failure is the pending
+``electrical`` item (slew, as above). The layout figures are those of the first run: setup +19.7 ps, hold +4.3 ps,
+52.45% of the 17,374 um2 core, 43.66 mW.
