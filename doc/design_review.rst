@@ -340,5 +340,13 @@ Findings of our own work
    * - The top's clock tree put the four slices and all 77 clock gates on one macro tree, balanced the registers to
        the slices' insertion delay, and left the clock gates about 600 ps ahead of the registers behind them
        (run top-4, setup -403 ps after the tree).
-     - None yet. The top's SRAMs are already taken off the macro tree and hung on register leaves.
-     - Open. The top has no clock tree, routing or sign-off run.
+     - The 12 gates of more than 20 registers are split into 300 copies, one per register cluster, and the tree is
+       built over registers and gates alone with the slices' insertion delay ignored. The buffers that the tree
+       builder puts behind each gate are then removed, so that each gate drives its cluster like a leaf buffer.
+       The slices get a tree of their own from the clock port, padded to the mean register arrival less their
+       insertion delay, and each SRAM a buffer fed from the tree net nearest the mean register arrival
+       (``flow/tinsnips_rob/cts.tcl``).
+     - Open. In run top-7 the slices' pins arrived within 23 ps of their target and the SRAMs within 30 ps, and
+       hold was repaired at SS and FF (8,385 buffers). Setup after the tree is -186.7 ps, TNS -87.6 ns, led by
+       ``drain_ready`` into the entry gates' enables, and the top's setup repair is left out, since its timer
+       updates did not finish a report interval in 55 minutes (``runs/top_clock_tree.rst``).

@@ -109,8 +109,29 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not routed
      - not run
      - 65,280 placed
-     - `Top level clock tree, first try <top_clock_tree.rst>`__
+     - `Top level clock tree <top_clock_tree.rst>`__
+   * - top-5, top-6
+     - ``tinsnips_rob``
+     - clock tree, stopped in setup repair
+     - -193.6, -181.3 after the tree
+     - -90,663, -86,353
+     - -140.3, -125.1
+     - not routed
+     - not run
+     - 66,173 after the tree
+     - `Top level clock tree <top_clock_tree.rst>`__
+   * - top-7
+     - ``tinsnips_rob``
+     - clock tree with hold repair, no setup repair; global route unfinished
+     - -186.7
+     - -87,594
+     - -32.8 (FF)
+     - 287,418 before repair (probe)
+     - not run
+     - 74,560 after the tree
+     - `Top level clock tree <top_clock_tree.rst>`__
    * - slice-3
+
      - ``rob_slice``
      - GDS, full sign-off run (OPEN)
      - +19.7 (sign-off)
@@ -120,7 +141,18 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - 0
      - 17,994 placed
      - `Slice routed and signed off, first pass <slice_routed.rst>`__
+   * - slice-3, second sign-off
+     - ``rob_slice``
+     - full sign-off run (OPEN) with the SRAM read-fault bench run
+     - +19.7 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - no congestion report
+     - 0
+     - 17,994 placed
+     - `Slice routed and signed off, first pass <slice_routed.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
-slice-3 after routing, and ``tinsnips_rob_placed.png`` the top of run top-4 after its repair stage. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
+slice-3 after routing, and ``tinsnips_rob_placed.png`` the top of run top-4 after its repair stage, and ``tinsnips_rob_cts.png`` the top of
+run top-7 after its clock tree. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the placed database.

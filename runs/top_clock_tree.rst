@@ -83,3 +83,37 @@ The worst setup path runs from ``drain_ready`` through the drain port's ready lo
 gates. Its input budget counts from the mean register arrival, while the gates are clocked about 60 ps earlier than
 the registers behind them, and the enable now reaches 182 gate copies. Legalizing the hold buffers moved cells
 and cost 33 ps of FF hold, which the later stages repair again.
+
+Global route of top-7
+---------------------
+
+``make tinsnips_rob-gds`` went on from the tree into the ``groute`` stage at 02:54. Pin access took 6 minutes on 8
+threads. Global routing, which runs on one thread with up to 50 rounds of congestion repair, had printed nothing
+more after 110 minutes, when it was stopped; a stack sample had shown it in the maze router. A probe on a copy of the same database
+(``global_route -congestion_iterations 5 -allow_congestion``) began its repair rounds after 4 minutes and took the
+non-default rule off the clock nets of the drain entry gates' copies (``u_drain_out/g_entry[*].entry_clock_copy*``)
+to relieve congestion. It had not ended after 50 minutes and was stopped. A second probe without repair rounds
+(``-congestion_iterations 0 -allow_congestion``, 28 s of routing after pin access) gives the overflow that the
+repair starts from:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+   M2      1727610    596321   34.52%      26 /   1 /  93810
+   M3      2136312    595064   27.85%       1 /   8 /   4413
+   M4      1673935    613548   36.65%     129 /   1 / 139306
+   M5      1636850    252289   15.41%       1 /  13 /   7238
+   M6      1165144    311640   26.75%      23 /   0 /  42539
+   M7      1094951     40426    3.69%       0 /   6 /    112
+   Total   9434802    2409288  25.54%     180 /  29 / 287418
+
+Of its 15,147 congested cells, 5,382 lie between y = 195 and 210 um, at the slices' north edges, where the write
+buses (``slice_wr_data``, 576 bits to each slice) come down to the write pins packed into 32 um of each edge; the
+cells there report no capacity at all. Another 6,700 lie between y = 15 and 45 um, in the drain port's strip south
+of the slices, where ``rob_drain_out`` keeps 3,626 entry registers and 512 data registers.
+
+The top therefore has no detailed route, GDS or full sign-off run in this pass. The next pass has to open both
+places before routing: the write pins of each slice spread over more of its north edge and over more layers (the
+slice's pin placement was packed into 18 to 50 um to clear its own write-pin escape), and more room or tracks for
+the drain port's registers, with fewer, larger gate copies there, since each copy's clock net carries a
+double-spacing rule.

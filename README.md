@@ -9,16 +9,18 @@ data slice, `rob_slice`, with 26 SRAMs.
 
 ![Routed data slice, cells coloured by unit, SRAMs hatched](runs/rob_slice_routed.png)
 
-The design is **not signed off**. The data slice `rob_slice` is routed, and its full sign-off run ends SIGNOFF
-OPEN: 25 checks pass, and mutants and electrical (slew) fail and stand in `signoff/pending`. The top level `tinsnips_rob` is placed and repaired on its designed
-floorplan, but has no clock tree, routing or sign-off run yet.
+The design is **not signed off**. The RTL is frozen at commit `01dc191`. The data slice `rob_slice` is routed and
+its full sign-off run ends SIGNOFF OPEN: 26 checks pass, and electrical (slew) fails and stands in
+`signoff/pending`. The top level `tinsnips_rob` has its own clock tree with hold
+repaired (run top-7), but setup misses by 187 ps after the tree, and it has no routing, GDS or full sign-off run
+yet. `make signoff` has not been run end to end.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), made on the commits that add them.
 Sign-off figures come from `signoff run signoff/rob_slice.toml -j 6 --record` on run slice-3. Top timing figures
-are the flow's placement estimates with ideal clocks, on the slice's views and on SRAM views that exist at the
-typical corner only.
+are the flow's own estimates (ideal clocks up to placement, the built tree from run top-7 on), on the slice's views
+and on SRAM views that exist at the typical corner only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,9 +29,10 @@ typical corner only.
 | Setup, `rob_slice` | met at SS, 1111 ps | +19.7 ps at SS, every mode and corner | run slice-3, sign-off |
 | Hold, `rob_slice` | met at SS, TT and FF | +4.3 ps | run slice-3, sign-off |
 | Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -30.7 ps, TNS -8.96 ns, legal and stitched | run top-4 (`make tinsnips_rob-repair`) |
+| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -186.7 ps, TNS -87.6 ns; hold -2.9 ps (SS), -32.8 ps (FF) after 8,385 hold buffers and legalization | run top-7 (`make tinsnips_rob-cts`), flow estimate |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 17,994 placed after the tree and hold repair | `make rob_slice-synth`, run slice-3 |
-| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 synthesized (52,709 without buffers and ties), 65,280 placed | `make tinsnips_rob-synth`, run top-4 |
-| SLVT share | at most 32% of cells | 0.7% slice, 12.3% top | runs slice-3 and top-4 |
+| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 synthesized (52,709 without buffers and ties), 65,280 placed, 74,560 after the tree and hold repair | `make tinsnips_rob-synth`, runs top-4 and top-7 |
+| SLVT share | at most 32% of cells | 0.7% slice, 12.3% top placed, 10.8% top after the tree | runs slice-3, top-4 and top-7 |
 | Slice utilization | 52% at RTL freeze | 52.4% (cell and macro area over the 17,374 um2 core) | run slice-3, sign-off |
 | Outline | 2:1, channels at most 12 um | 510 x 255 um die, 100 x 180 um slices, 10 um channels | floorplan scripts |
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` |
@@ -43,27 +46,35 @@ Closed:
 
 * The RTL of every unit, with all 26 SRAMs behind wrappers, passes the eight runs of the self-checking testbench,
   with coverage of 1,054 of 1,054 lines and 291 of 293 branches at the top. The top's mutation check catches 30
-  of 30 and 19 of 20 in control logic.
+  of 30 and 19 of 20 in control logic. The slice's catches 30 of 30 and 18 of 20 with its SRAM read-fault run.
+  Coverage runs in CI at both levels. The RTL is frozen at `01dc191`.
 * Both levels are synthesized at full size and placed on their floorplans, with scan flops and stitched chains,
   and both meet the placement bound of 55 ps.
 * The slice goes through the whole flow to GDS: clock tree, hold repair at SS and FF, global and detailed route,
-  a timing ECO on its own extraction, fill, and views for the top.
+  a timing ECO on its own extraction, fill, and views for the top. Its full sign-off run ends SIGNOFF OPEN with
+  every check but slew passed.
+* The top's clock tree is designed rather than stock: large clock gates split per register cluster, one tree over
+  registers and gates, and the slices and SRAMs hung at the arrivals that balance them (run top-7). Scan shift
+  through all 12 chains passes on the top after its tree (`make gatesim-scan` on `cts.odb`, 40 minutes), and on
+  the routed slice (`make gatesim-scan-slice` on `final.odb`).
 * The project's own checks run and fail on their bad inputs: the floorplan and scan check (CI), scan shift through
   every chain of both placed levels (`make gatesim-scan-slice gatesim-scan`), the four-state reset simulation of
   the top (`make gatesim-reset`), flat timing and the targets that `signoff` does not judge (`mk/checks.mk`).
 
 Open:
 
-* The slice's mutation check: 24 of 30 caught, 26 needed. The six decoder survivors act only on syndromes that
-  `ECC_INJECT` cannot make, so no test through the ports reaches them (`doc/design_review.rst`).
 * The slice's slew: 29 to 44 pins over the 320 ps limit by up to 23 ps. Both ECOs tried left routing violations
   at the write pins, so the clean route was kept (`runs/slice_routed.rst`). The ECO stage does not itself fail on
   leftover routing violations; sign-off's routing check is what finds them.
-* The top's clock tree. The tree builder puts the slices and all 77 clock gates on one macro tree and balances the
-  registers to the slices' insertion delay, which leaves the clock gates 600 ps ahead of their registers
-  (`runs/top_clock_tree.rst`). Until that is fixed the top has no routing, GDS or sign-off run.
-* Flat timing and the target checks on routed databases, which need both levels' full sign-off runs.
-* Coverage joins CI at RTL freeze, which has not been declared.
+* The top's routing, GDS and full sign-off run. Global routing of run top-7 had not finished after 110 minutes, when it was stopped. A
+  probe without repair rounds shows 287,418 overflowing tracks, at the slices' write pins along their north edges
+  and in the drain port's strip south of the slices (`runs/top_clock_tree.rst`). No `signoff run` of the whole top
+  exists, so the checks that need it have no top figure.
+* The top's setup: -186.7 ps and TNS -87.6 ns after the tree, led by `drain_ready` into the entry gates' enables.
+  Setup repair is left out at the top's tree, global route and ECO, because its timer updates did not finish a
+  report interval in 55 minutes.
+* Flat timing and the target checks on routed databases, which need both levels' full sign-off runs, and
+  `make signoff` from a clean checkout.
 * The top's size: 52,709 cells against a ceiling of 54,000 (1.5 times the `cells` setting of 36,000).
 
 ## Tools
@@ -77,8 +88,8 @@ and gcc (`make model`, outside CI).
 
     make ci
 
-`.ci/run` calls it. It runs the sign-off command's lock, design, bench and mutant checks on the top, its lock,
-design and bench checks on the slice, the flow through global placement of `rob_slice`, `signoff run --early` on
+`.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and mutant checks on the top, its
+lock, design, bench and coverage checks on the slice, the flow through global placement of `rob_slice`, `signoff run --early` on
 the placed slice and on the top's synthesized netlist, and the floorplan and scan check on the placed slice, which
 must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 
@@ -91,7 +102,8 @@ must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 | `make rob_slice-abstract` | slice LEF and one Liberty view per corner from the routed slice, each in its own session |
 | `make rob_slice-abstract-cts` | the same views from the slice after its clock tree, which the top is built against |
 | `make tinsnips_rob-repair` | the top on the slice's views, placed, stitched and repaired |
-| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`) |
+| `make tinsnips_rob-gds` | the top's clock tree, routing, ECO, final database and GDS, on the routed slice's views |
+| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan and reset simulations on the routed netlists, flat timing, target checks) |
 | `make gatesim-scan gatesim-reset` | scan shift and four-state reset simulations, with `gatesim-bad` for their bad inputs |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
 | `make model` | the two Murphi protocol models |
