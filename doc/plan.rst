@@ -488,6 +488,12 @@ register, so it is 7 entries behind the port register. The arbiter spends a cred
 ``rob_drain_out`` returns one for each beat taken at the port. ``credit_return`` is a pulse registered on the take,
 so it is high in the cycle after it.
 
+Each returned beat is written into the entry under the write pointer, whether it is queued or goes straight to
+the port register; only a queued beat moves the pointer and the count, so the next one writes the same entry
+again. The entries' clock gates therefore see ``return_valid`` and the pointer, and ``drain_ready``, which arrives
+500 ps into the cycle, reaches only the pointers, the count and the port register. The entry under the write
+pointer never holds a queued beat, since the credits keep a return from meeting a full queue.
+
 The depth is the length of the loop from ``drain_ready`` back to the arbiter. A credit spent at edge 1 brings its
 beat to the port register at edge 7. If ``drain_ready`` is high, the beat is taken at edge 8, the credit comes
 back in the following cycle, and the arbiter spends it on the grant of edge 9. That is 8 grants per loop, so 8
@@ -859,7 +865,12 @@ same pitches.
   port registers, ``rob_comp_in`` and the tag table. About 3,100 flops and two 8.36 x 33.6 um register files
   leave room for the 526 wires of the write bus that turn north to the north band (12 um of vertical tracks).
 * East column, 95 um. It holds the output queue and the drain port registers in its south part, next to the
-  drain pins, and the four link memories in a row at its north end, pins facing west.
+  drain pins, and the four link memories in a row at its north end, pins facing west. Every register and clock
+  gate of ``rob_drain_out`` is held to a region over the south part of the column and the east end of the south
+  band; its logic is free to follow them.
+* Channels. Global placement keeps logic out of them (a soft blockage), since a cell there reaches anything
+  east or west of it only around a slice's end. Repeaters of the buses that cross the slices may still stand
+  there.
 
 The height is 50 + 180 + 60 = 290 um, and the 2:1 outline makes the die 580 um wide. Across it, the west column
 takes 55 um, the slices 4 x 100 um and three channels 10 um each, under the limit of 12 um, which leaves 95 um
@@ -888,7 +899,7 @@ memories in the north band) overflowed global routing by 287,418 tracks in run t
    * - Channels
      - 155 to 165, 265 to 275, 375 to 385
      - 50 to 230
-     - No cells
+     - No logic; repeaters and the rows' edge cells
    * - South band
      - 55 to 485
      - 0 to 50
@@ -1051,6 +1062,13 @@ RTL freeze
 The RTL is frozen at commit ``01dc191``, the last change to ``rtl/``. Later RTL changes need a reason from a
 report, a review or a failing test, named in the commit and in the design review. At the freeze the slice holds
 52.45% of its 17,374 um\ :sup:`2` core (cells and SRAMs) on a 100 x 180 um die.
+
+Changes after the freeze:
+
+* ``rob_drain_out``: the entries' clock gates are enabled by ``return_valid`` and the write pointer, no longer by
+  the push, which depends on ``drain_ready``. Reason: the top's clock-tree report of run top-8, whose worst path
+  (-214.2 ps) ran from ``drain_ready`` into those enables (*Design review*, the row on the output queue's
+  clock gates). The slice's RTL is unchanged.
 
 Measured figures
 ----------------

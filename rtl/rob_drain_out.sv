@@ -146,9 +146,14 @@ module rob_drain_out #(
     logic                 entry_clock;
     logic [BEAT_BITS-1:0] entry;
 
+    // The entry under the write pointer takes every returned beat, pushed or not: a beat that goes
+    // straight to the port leaves the pointer and count unchanged, and the next push writes the entry
+    // again. drain_ready, late from its pin, then reaches only the pointer, count and port register.
+    // The entry under the write pointer never holds a queued beat, since the credits keep a full
+    // queue from seeing a return.
     rob_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && write_select[e]),
+      .enable      (return_valid && write_select[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );

@@ -102,10 +102,14 @@ set_io_pin_constraint -pin_names $apb -region top:100-260
 set_io_pin_constraint -pin_names $control -region top:265-315
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# Drain port registers in the south-east corner, where the return bus ends and
-# where the drain pins can later move to the south edge. The region stops 10 um
-# short of the east edge: the detailed placer found no site for two port
-# inverters that global placement had put inside it next to the pins.
+# Output queue and drain port in the south-east corner, where the return bus
+# ends and where the drain pins can later move to the south edge. Every
+# register and clock gate of rob_drain_out is held there; its logic follows
+# them. With only the port registers held, run top-8 spread the queue's entries
+# into the channel west of slice 3, and their nets to the drain pins crossed
+# the slice, where no horizontal layer is free. The region stops 10 um short of
+# the east edge: the detailed placer found no site for two port inverters that
+# global placement had put inside it next to the pins.
 set drain_corner [odb::dbRegion_create $block drain_corner]
 set region_east [expr {$core_east - 10.0}]
 set corner_boxes [list \
@@ -116,12 +120,30 @@ foreach box $corner_boxes {
 }
 $drain_corner setRegionType INCLUSIVE
 set drain_group [odb::dbGroup_create $drain_corner drain_port_registers]
-set port_registers 0
+set held 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_drain_out/drain_* $name] && [string match DFF* [[$inst getMaster] getName]]} {
+  if {![string match u_drain_out/* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] || [string match ICG* $master]} {
     $drain_group addInst $inst
-    incr port_registers
+    incr held
   }
 }
-puts "floorplan: $port_registers drain port registers held to the south-east corner"
+puts "floorplan: $held registers and clock gates of the drain port held to the south-east corner"
+
+# Channels between slices
+# No horizontal layer crosses a slice, so a cell in a channel reaches anything
+# to its east or west only around the slice's end. Global placement keeps
+# logic out of the channels by a soft blockage; the detailed placer may still
+# put the repeaters of the buses that cross the slices there.
+set slice_boxes [lsort -integer -index 0 [lmap slice $slices {
+  set box [$slice getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+foreach west [lrange $slice_boxes 0 end-1] east [lrange $slice_boxes 1 end] {
+  lassign $west west_x0 y0 x0 y1
+  set x1 [lindex $east 0]
+  set channel [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $channel setSoft
+}
+puts "floorplan: [expr {[llength $slices] - 1}] channels between slices kept free of logic"

@@ -1,0 +1,133 @@
+Top run top-9: the output queue in one corner, channels free of logic
+===================================================================
+
+Global routing of run top-8 did not finish in two hours. Its overflow lay where ``rob_drain_out`` was split between
+the east column and the south band, with nets across slice 3, and its worst path ran from ``drain_ready`` into the
+output queue's clock gates (``runs/top_second_floorplan.rst``). This pass changes one RTL line and the top's
+floorplan, and takes the top from synthesis on again. The slice is unchanged (run slice-4).
+
+Changes
+-------
+
+* RTL (``rtl/rob_drain_out.sv``). The entries' clock gates are enabled by ``return_valid`` and the write pointer
+  in place of the push, which depends on ``drain_ready``. A beat that goes straight to the port is also written
+  into the entry under the write pointer, and since the pointer and count do not move, the next push writes that
+  entry again. The reason is the clock-tree report of run top-8, whose worst path (-214.2 ps) ran from
+  ``drain_ready`` into these enables.
+* Floorplan (``flow/tinsnips_rob/floorplan.tcl``). Every register and clock gate of ``rob_drain_out`` (4,717
+  cells) is held to the south-east region, where before only the port registers were; its logic is free. The
+  three channels between slices get soft placement blockages, so global placement puts no logic there.
+
+Where top-8 had put the cells
+-----------------------------
+
+A script over top-8's ``cts.odb`` counted the cells by the part of the die they stood in. The channels held 5,023
+cells, most of them the rows' edge cells, repeaters and tree buffers, but also 429 cells of ``rob_drain_out``
+in the channel west of slice 3, 158 of them entry registers, whose nets to the drain port cross slice 3. Nothing
+at the top runs east-west over a slice, since the slice blocks M1 to M6 and M7 is vertical. In the congestion
+report of top-8's probe, 11,709 of 17,411 overflowing tracks were in cells of capacity zero, inside the slices.
+
+Bench and function checks
+-------------------------
+
+``signoff run signoff/tinsnips_rob.toml --only lock,design,bench,coverage,mutants -j 4`` on the changed RTL:
+lock, design, bench (12 of 12), coverage (3 of 3) and mutants (2 of 2) pass, 1,668 s. The one survivor in
+control logic is in ``rob_link`` (``append_long``), as before the change. The drain rate stays 460.8 Gb/s.
+
+Placement
+---------
+
+``make tinsnips_rob-repair THREADS=8``: synthesis 160 s, floorplan 14 s, placement 192 s, detailed placement
+357 s, setup repair 790 s.
+
+.. code-block:: text
+
+   floorplan: 4717 registers and clock gates of the drain port held to the south-east corner
+   floorplan: 3 channels between slices kept free of logic
+
+.. list-table::
+   :header-rows: 1
+
+   * - After setup repair
+     - top-8
+     - top-9
+   * - WNS (ps)
+     - -4.5
+     - -31.0
+   * - TNS (ps)
+     - -9.5
+     - -527.3
+   * - Cells
+     - 65,876
+     - 65,611
+
+A probe on the stitched placement, with the bus taps placed as the tree stage places them, ran the router's first
+pattern without repair rounds (``global_route -congestion_iterations 0 -allow_congestion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overflowing tracks
+     - top-8
+     - top-9
+   * - Total
+     - 43,562
+     - 3,549
+   * - M2
+     - 
+     - 2,569
+   * - M4
+     - 
+     - 441
+
+Of the 3,549 left, 2,394 are in cells of capacity zero, straight rows over the slices that a repair round moves
+around them, and 521 in the 20 um next to the drain pins (x 560 to 580 um, y 40 to 60 um).
+
+Clock tree
+----------
+
+``make tinsnips_rob-gds THREADS=8`` went on into the tree stage (3,484 s).
+
+.. code-block:: text
+
+   cts: 4188 bus taps placed beside the slices' pins
+   cts: 12 clock gates split, 300 copies added
+   cts: 377 gate trees collapsed, 1438 buffers removed
+   cts: 338 leaf nets from 369.0 to 768.6 ps, target 564.0 ps, 286 padded with 2032 buffers
+   cts: after padding 338 leaf nets from 547.6 to 745.2 ps
+   cts: registers on clk at 655.1 ps mean, slice insertion delay 239.3 ps
+   [INFO RSZ-0032] Inserted 6823 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - top-8
+     - top-9
+   * - WNS before repair (ps)
+     - -214.2
+     - -129.4
+   * - TNS before repair (ns)
+     - -63.05
+     - -32.86
+   * - Hold buffers
+     - 6,098
+     - 6,823
+   * - WNS after legalization (ps)
+     - -213.0
+     - -243.1
+   * - TNS after legalization (ns)
+     - -65.61
+     - -63.31
+   * - Hold after legalization, SS and FF (ps)
+     - -11.4, -49.2
+     - -107.6, -119.7
+   * - Cells
+     - 80,110
+     - 81,167
+
+``drain_ready`` no longer leads. The registers behind the output queue's gates now arrive late, since the whole
+queue stands in the corner farthest from the clock pin and each gate drives its cluster as a leaf: entries at
+741.8 ps mean, the port data register at 744.4 ps and the return register at 735.3 ps, against 655.1 ps for all
+registers. The worst path after legalization runs from ``credit_return`` in that corner (clock at 780.8 ps) to the
+link queues' counts (542.0 ps), with a 149 ps wire up to the arbiter in the north band.
