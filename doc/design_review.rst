@@ -375,3 +375,15 @@ Findings of our own work
      - Open. In run top-8 the leaves' spread fell from 234 to 122 ps with 1,568 buffers and TNS after the tree
        from -86.4 to -63.0 ns, but the worst path, from ``drain_ready`` into the entry gates' enables, got worse
        (-214.2 ps), and the top is not yet routed (``runs/top_second_floorplan.rst``).
+   * - In run top-8 the worst path after the tree (-214.2 ps) ran from ``drain_ready``, 500 ps into the cycle,
+       through 214 ps of wire into the enables of the output queue's entry gates, which are clocked about 100 ps
+       before the registers. The queue's entries had been placed partly in the channel west of slice 3, and the
+       router's first pattern ran 11,709 overflowing tracks straight over the slices, where no horizontal layer is
+       free.
+     - The entries take every returned beat under the write pointer, so their gates no longer see
+       ``drain_ready`` (an RTL change after the freeze, for this report). All of ``rob_drain_out`` except the OR
+       of the return buses is held to the south-east region; the channels get soft placement blockages; and a
+       cell that a stage adds inside a region joins the region's group before legalization, since the detailed
+       placer had pushed every tree, gate-copy and hold buffer of the region to its edge in run top-9.
+     - Open. The bench, coverage and mutant checks pass on the change. Runs top-9 and top-10 are recorded in
+       ``runs/top_output_queue_corner.rst``.

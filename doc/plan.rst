@@ -865,9 +865,9 @@ same pitches.
   port registers, ``rob_comp_in`` and the tag table. About 3,100 flops and two 8.36 x 33.6 um register files
   leave room for the 526 wires of the write bus that turn north to the north band (12 um of vertical tracks).
 * East column, 95 um. It holds the output queue and the drain port registers in its south part, next to the
-  drain pins, and the four link memories in a row at its north end, pins facing west. Every register and clock
-  gate of ``rob_drain_out`` is held to a region over the south part of the column and the east end of the south
-  band; its logic is free to follow them.
+  drain pins, and the four link memories in a row at its north end, pins facing west. All of ``rob_drain_out``
+  except the OR of the four return buses is held to a region over the south part of the column and the east end
+  of the south band, and cells that later stages add inside the region join it before each legalization.
 * Channels. Global placement keeps logic out of them (a soft blockage), since a cell there reaches anything
   east or west of it only around a slice's end. Repeaters of the buses that cross the slices may still stand
   there.

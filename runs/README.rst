@@ -171,8 +171,28 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not run
      - 65,876 placed, 80,110 after the tree
      - `Second floorplan <top_second_floorplan.rst>`__
+   * - top-9
+     - ``tinsnips_rob``
+     - output queue's registers and gates held south-east, channels blocked; global route stopped after two hours
+     - -243.1 after the tree
+     - -63,310 after the tree
+     - -119.7 (FF) after the tree
+     - 3,549 (probe, placement); 7,081 (probe, tree)
+     - not run
+     - 65,611 placed, 81,167 after the tree
+     - `Output queue in one corner <top_output_queue_corner.rst>`__
+   * - top-10
+     - ``tinsnips_rob``
+     - all of ``rob_drain_out`` but the return OR held south-east, added cells join the region's group; clock tree
+     - -120.0 after the tree (-0.3 placed)
+     - -19,188 after the tree
+     - -108.3 (FF) after the tree
+     - 4,306 (probe, placement)
+     - not run
+     - 65,338 placed, 79,452 after the tree
+     - `Output queue in one corner <top_output_queue_corner.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
-slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-4 after its repair stage, and
-``tinsnips_rob_cts.png`` the top of run top-8 after its clock tree. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
+slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement, and
+``tinsnips_rob_cts.png`` the top of run top-10 after its clock tree. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the placed database.

@@ -1,5 +1,5 @@
-Top run top-9: the output queue in one corner, channels free of logic
-===================================================================
+Runs top-9 and top-10: the output queue in one corner, channels free of logic
+=============================================================================
 
 Global routing of run top-8 did not finish in two hours. Its overflow lay where ``rob_drain_out`` was split between
 the east column and the south band, with nets across slice 3, and its worst path ran from ``drain_ready`` into the
@@ -14,9 +14,13 @@ Changes
   into the entry under the write pointer, and since the pointer and count do not move, the next push writes that
   entry again. The reason is the clock-tree report of run top-8, whose worst path (-214.2 ps) ran from
   ``drain_ready`` into these enables.
-* Floorplan (``flow/tinsnips_rob/floorplan.tcl``). Every register and clock gate of ``rob_drain_out`` (4,717
-  cells) is held to the south-east region, where before only the port registers were; its logic is free. The
-  three channels between slices get soft placement blockages, so global placement puts no logic there.
+* Floorplan (``flow/tinsnips_rob/floorplan.tcl``), run top-9. Every register and clock gate of ``rob_drain_out``
+  (4,717 cells) is held to the south-east region, where before only the port registers were; its logic is free.
+  The three channels between slices get soft placement blockages, so global placement puts no logic there.
+* Run top-10, after what top-9's tree showed (below). All of ``rob_drain_out`` (8,872 cells) is held to the
+  region except the OR of the four return buses (522 cells, found as the fan-in of the return register), and
+  before each legalization a logic cell that a stage has added inside a region joins the region's group
+  (``adopt_region_cells`` in ``flow/tinsnips_rob/setup.tcl``).
 
 Where top-8 had put the cells
 -----------------------------
@@ -34,8 +38,8 @@ Bench and function checks
 lock, design, bench (12 of 12), coverage (3 of 3) and mutants (2 of 2) pass, 1,668 s. The one survivor in
 control logic is in ``rob_link`` (``append_long``), as before the change. The drain rate stays 460.8 Gb/s.
 
-Placement
----------
+Run top-9: placement
+--------------------
 
 ``make tinsnips_rob-repair THREADS=8``: synthesis 160 s, floorplan 14 s, placement 192 s, detailed placement
 357 s, setup repair 790 s.
@@ -83,8 +87,8 @@ pattern without repair rounds (``global_route -congestion_iterations 0 -allow_co
 Of the 3,549 left, 2,394 are in cells of capacity zero, straight rows over the slices that a repair round moves
 around them, and 521 in the 20 um next to the drain pins (x 560 to 580 um, y 40 to 60 um).
 
-Clock tree
-----------
+Run top-9: clock tree
+---------------------
 
 ``make tinsnips_rob-gds THREADS=8`` went on into the tree stage (3,484 s).
 
@@ -131,3 +135,30 @@ queue stands in the corner farthest from the clock pin and each gate drives its 
 741.8 ps mean, the port data register at 744.4 ps and the return register at 735.3 ps, against 655.1 ps for all
 registers. The worst path after legalization runs from ``credit_return`` in that corner (clock at 780.8 ps) to the
 link queues' counts (542.0 ps), with a 149 ps wire up to the arbiter in the north band.
+
+The cause was the region itself. A script over ``cts.odb`` found the 4,717 held cells inside the region and every
+cell that the tree stage had added for them outside it: the 300 copies of the split clock gates stood on the
+region's east edge (x = 568.89 um) or its north edge (y = 130 to 131 um), not at their clusters, and so did the
+delay chains and hold buffers. The detailed placer keeps every cell that is not in a region's group out of the
+region, so each legalization pushed them to its edge. The worst hold path after legalization, -119.7 ps at FF, ran
+between two entry registers whose clusters' gates had been pushed apart (405.3 and 642.3 ps at FF). The probe's
+first pattern on this tree overflowed by 7,081 tracks, 2,966 of them in the 20 um beside the drain pins, where the
+queue's free read logic, 530 hold buffers and 519 output buffers stood in the 10 um strip east of the region.
+
+Run top-9's global route was left running beside run top-10 (below), as a fallback.
+
+Run top-10: placement
+---------------------
+
+``make tinsnips_rob-groute THREADS=8`` in a second checkout of the same commit plus the two changes above, from
+synthesis on (synthesis 177 s, placement 209 s, detailed placement 208 s, setup repair 623 s).
+
+.. code-block:: text
+
+   floorplan: 8872 cells of the drain port held to the south-east corner, 522 cells of the return OR left free
+   regions: 143 added cells joined the group of the region that they stand in
+
+Setup repair on the legal placement ended at WNS -0.3 ps and TNS -0.6 ps (top-9: -31.0 ps, -527.3 ps), with
+65,338 cells. The same probe as for top-9, with the bus taps placed, overflowed by 4,306 tracks: 3,640 of them in
+cells of capacity zero over the slices, on ten nets of the tag table's write port that a repair round moves
+around, 329 in other horizontal cells and 337 vertical. The hot spot beside the drain pins is gone.

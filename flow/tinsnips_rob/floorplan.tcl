@@ -103,13 +103,51 @@ set_io_pin_constraint -pin_names $control -region top:265-315
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Output queue and drain port in the south-east corner, where the return bus
-# ends and where the drain pins can later move to the south edge. Every
-# register and clock gate of rob_drain_out is held there; its logic follows
-# them. With only the port registers held, run top-8 spread the queue's entries
-# into the channel west of slice 3, and their nets to the drain pins crossed
-# the slice, where no horizontal layer is free. The region stops 10 um short of
-# the east edge: the detailed placer found no site for two port inverters that
-# global placement had put inside it next to the pins.
+# ends and where the drain pins can later move to the south edge. All of
+# rob_drain_out is held there except the OR of the four slice return buses,
+# which the placer may put near the slices. With only the port registers held,
+# run top-8 spread the queue's entries into the channel west of slice 3, and
+# their nets to the drain pins crossed the slice, where no horizontal layer is
+# free; with only the registers and gates held, run top-9 packed the queue's
+# read mux into the 10 um next to the drain pins. The region stops 10 um short
+# of the east edge, which keeps that strip for the port buffers: the detailed
+# placer finds no site for a cell outside the group that global placement puts
+# inside the region.
+proc is_register {master} {
+  regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]
+}
+
+proc return_tree {block} {
+  # Cells in the fan-in of the return register's data inputs, up to registers,
+  # ports and slices
+  set tree {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match u_drain_out/return_* [$inst getName]] && [is_register [$inst getMaster]]} {
+      lappend queue [[$inst findITerm D] getNet]
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[is_register $master] || [$master isBlock] || [dict exists $tree $driver]} continue
+      if {![string match u_drain_out/* [$driver getName]]} continue
+      dict set tree $driver 1
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $tree
+}
+
 set drain_corner [odb::dbRegion_create $block drain_corner]
 set region_east [expr {$core_east - 10.0}]
 set corner_boxes [list \
@@ -120,16 +158,15 @@ foreach box $corner_boxes {
 }
 $drain_corner setRegionType INCLUSIVE
 set drain_group [odb::dbGroup_create $drain_corner drain_port_registers]
+set tree [return_tree $block]
 set held 0
 foreach inst [$block getInsts] {
-  if {![string match u_drain_out/* [$inst getName]]} continue
-  set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] || [string match ICG* $master]} {
+  if {[string match u_drain_out/* [$inst getName]] && ![dict exists $tree $inst]} {
     $drain_group addInst $inst
     incr held
   }
 }
-puts "floorplan: $held registers and clock gates of the drain port held to the south-east corner"
+puts "floorplan: $held cells of the drain port held to the south-east corner, [dict size $tree] cells of the return OR left free"
 
 # Channels between slices
 # No horizontal layer crosses a slice, so a cell in a channel reaches anything

@@ -123,3 +123,46 @@ set hold_margin 5
 # escape overflowed; usage is low elsewhere, so a flat 0.15 serves.
 set route_adjustment 0.15
 set route_layer_adjustments {}
+
+# Region groups. The detailed placer keeps every cell outside a region's group
+# out of the region, and pushed the drain port's tree buffers, clock gate
+# copies and hold buffers of run top-9 to its edge, up to 60 um from the
+# registers that they clock or feed. Before each legalization, a logic cell
+# that a stage has added inside a region joins its group. (openroad only;
+# synthesis also reads this file.)
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} continue
+    set group [lindex $groups 0]
+    set boxes [lmap box [$region getBoundaries] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+      if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          $group addInst $inst
+          incr adopted
+          break
+        }
+      }
+    }
+  }
+  puts "regions: $adopted added cells joined the group of the region that they stand in"
+}
+
+if {[info commands detailed_placement] ne "" && [info commands flow_detailed_placement] eq ""} {
+  rename detailed_placement flow_detailed_placement
+  proc detailed_placement {args} {
+    adopt_region_cells
+    flow_detailed_placement {*}$args
+  }
+}

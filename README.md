@@ -9,17 +9,18 @@ data slice, `rob_slice`, with 26 SRAMs.
 
 ![Routed data slice, cells coloured by unit, SRAMs hatched](runs/rob_slice_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `01dc191`. The data slice `rob_slice` is routed on
-the second floorplan and its full sign-off run ends SIGNOFF PASS with 27 checks passed (run slice-4). The top
-level `tinsnips_rob` is placed on a 580 x 290 um die and has its own clock tree with hold repaired (run top-8),
-but setup misses by 213 ps after the tree, and it has no routing, GDS or full sign-off run yet. `make signoff`
-has not been run end to end.
+The design is **not signed off**. The RTL is frozen at commit `01dc191`, with one later change inside
+`rob_drain_out` for a timing report (the output queue's entry gates no longer see `drain_ready`). The data slice
+`rob_slice` is routed on the second floorplan and its full sign-off run ends SIGNOFF PASS with 27 checks passed
+(run slice-4). The top level `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its
+south-east corner, and has its own clock tree (run top-10), but after the tree setup misses by 120 ps and hold by
+108 ps, and it has no detailed routing, GDS or full sign-off run yet. `make signoff` has not been run end to end.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), made on the commits that add them.
 Sign-off figures come from `signoff run signoff/rob_slice.toml -j 4 --record` on run slice-4. Top timing figures
-are the flow's own estimates (ideal clocks up to placement, the built tree from run top-8 on), on the slice's views
+are the flow's own estimates (ideal clocks up to placement, the built tree from run top-10 on), on the slice's views
 and on SRAM views that exist at the typical corner only.
 
 | Target | Specification | Measured | Run |
@@ -28,13 +29,13 @@ and on SRAM views that exist at the typical corner only.
 | Head beat to `drain_valid` | 7 cycles (13 pin to pin) | 13 cycles pin to pin | testbench `test=backpressure` |
 | Setup, `rob_slice` | met at SS, 1111 ps | +38.8 ps at SS, every mode and corner | run slice-4, sign-off |
 | Hold, `rob_slice` | met at SS, TT and FF | +0.9 ps | run slice-4, sign-off |
-| Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -4.5 ps, TNS -9.5 ps, legal and stitched | run top-8 (`make tinsnips_rob-repair`) |
-| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -213.0 ps, TNS -65.6 ns; hold -11.4 ps (SS), -49.2 ps (FF) after 6,098 hold buffers and legalization | run top-8 (`make tinsnips_rob-cts`), flow estimate |
+| Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -0.3 ps, TNS -0.6 ps, legal and stitched | run top-10 (`make tinsnips_rob-repair`) |
+| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -120.0 ps, TNS -19.2 ns; hold -66.6 ps (SS), -108.3 ps (FF) after 6,410 hold buffers and legalization | run top-10 (`make tinsnips_rob-cts`), flow estimate |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 19,026 routed with 2,159 taps | `make rob_slice-synth`, run slice-4 |
-| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 synthesized (52,709 without buffers and ties), 65,876 placed, 80,110 after the tree and hold repair | `make tinsnips_rob-synth`, run top-8 |
-| SLVT share | at most 32% of cells | 0.6% slice, 10.6% top placed, 8.7% top after the tree | runs slice-4 and top-8 |
+| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 synthesized (52,709 without buffers and ties), 65,338 placed, 79,452 after the tree and hold repair | `make tinsnips_rob-synth`, run top-10 |
+| SLVT share | at most 32% of cells | 0.6% slice, 8.5% top after the tree | runs slice-4 and top-10 |
 | Slice utilization | 52% at RTL freeze | 52.45% at the freeze (run slice-3), 51.66% on the second floorplan (cell and macro area over the 17,374 um2 core) | runs slice-3 and slice-4, sign-off |
-| Outline | 2:1, channels at most 12 um | 580 x 290 um die, 100 x 180 um slices, 10 um channels | floorplan scripts, run top-8 |
+| Outline | 2:1, channels at most 12 um | 580 x 290 um die, 100 x 180 um slices, 10 um channels | floorplan scripts, run top-10 |
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` |
 | Static IR drop | 1% slice, 2% top | 0.51% slice, top not run | run slice-4, sign-off |
 | Power | | 43.5 mW slice | run slice-4, sign-off |
@@ -55,24 +56,25 @@ Closed:
   ends SIGNOFF PASS (run slice-4), with no slew misses left.
 * The top's clock tree is designed rather than stock: large clock gates split per register cluster, one tree over
   registers and gates, delay chains that halve the leaves' spread, and the slices and SRAMs hung at the arrivals
-  that balance them (run top-8). Scan shift through all 12 chains passed on the top after its tree of run top-7
-  (`make gatesim-scan` on `cts.odb`, 40 minutes), and on the routed slice of run slice-3 (`make gatesim-scan-slice`
-  on `final.odb`). Neither was run again on the second floorplan.
+  that balance them (run top-10). Scan shift through all 12 chains passed on the top after its tree of run top-7
+  (`make gatesim-scan` on `cts.odb`, 40 minutes), and through both chains of the routed slice of run slice-4
+  (`make gatesim-scan-slice GATESIM_SLICE_DB=build/rob_slice/final.odb`, 1,693 flops each). The top's was not run
+  again on the second floorplan.
 * The project's own checks run and fail on their bad inputs: the floorplan and scan check (CI), scan shift through
   every chain of both placed levels (`make gatesim-scan-slice gatesim-scan`), the four-state reset simulation of
   the top (`make gatesim-reset`), flat timing and the targets that `signoff` does not judge (`mk/checks.mk`).
 
 Open:
 
-* The top's global route. On the second floorplan (580 x 290 um die, slice pins spread, a buffer beside every
-  slice bus pin) the router's first pattern overflows the placement by 43,562 tracks, against 303,732 without the
-  bus taps, and the tree by 41,684, but the groute stage of run top-8 ran two hours without finishing and was stopped. The overflow left lies where
-  `rob_drain_out` is split between the east column and the south band, with nets across slice 3's corner
-  (`runs/top_second_floorplan.rst`). The top has no detailed route, GDS or `signoff run`, so the checks that need
-  them have no top figure.
-* The top's setup: -213.0 ps and TNS -65.6 ns after the tree (run top-8), led by `drain_ready` into the entry
-  gates' enables, with 214 ps in two long wires between the drain pins and the drain port's logic. Setup repair runs at
-  global route (not yet reached), on the worst quarter of the failing endpoints.
+* The top's global route. With `rob_drain_out` held in the south-east corner and the channels kept free of logic,
+  the router's first pattern overflows the placement by 4,306 tracks (run top-10), against 43,562 in run top-8,
+  most of them on ten nets over the slices that a repair round moves around. The groute stages of runs top-8 and
+  top-9 ran over two hours without finishing and were stopped; see `runs/top_output_queue_corner.rst` for run
+  top-10's. The top has no detailed route, GDS or `signoff run`, so the checks that need them have no top figure.
+* The top's timing after the tree (run top-10): setup -120.0 ps, TNS -19.2 ns, and hold -108.3 ps at FF after
+  legalization, between gated clusters of the output queue whose clock arrivals differ by up to 196 ps at FF; one
+  clock-gate copy there drives its cluster with a 130 ps slew. Setup repair runs at global route, on the worst
+  quarter of the failing endpoints.
 * Flat timing and the target checks on routed databases, which need both levels' full sign-off runs, and
   `make signoff` from a clean checkout.
 * The top's size: 52,709 cells against a ceiling of 54,000 (1.5 times the `cells` setting of 36,000).
