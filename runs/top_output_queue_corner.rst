@@ -162,3 +162,76 @@ Setup repair on the legal placement ended at WNS -0.3 ps and TNS -0.6 ps (top-9:
 65,338 cells. The same probe as for top-9, with the bus taps placed, overflowed by 4,306 tracks: 3,640 of them in
 cells of capacity zero over the slices, on ten nets of the tag table's write port that a repair round moves
 around, 329 in other horizontal cells and 337 vertical. The hot spot beside the drain pins is gone.
+
+Run top-10: clock tree
+----------------------
+
+The tree stage took 2,805 s.
+
+.. code-block:: text
+
+   cts: 4188 bus taps placed beside the slices' pins
+   cts: 12 clock gates split, 300 copies added
+   cts: 377 gate trees collapsed, 1435 buffers removed
+   cts: 336 leaf nets from 347.0 to 657.2 ps, target 539.0 ps, 249 padded with 1083 buffers
+   cts: after padding 336 leaf nets from 523.4 to 657.2 ps
+   cts: registers on clk at 592.9 ps mean, slice insertion delay 239.3 ps
+   [INFO RSZ-0032] Inserted 6410 hold buffers.
+   regions: 2441 added cells joined the group of the region that they stand in
+
+The slices' clock pins arrived at 354.5 to 358.8 ps against a target of 353.6 ps, the link memories at 591.9 to
+647.7 ps and the tag table at 612.3 to 618.1 ps against 592.9 ps. The output queue's entries arrived at 642.0 ps
+mean (566.5 to 674.1 ps), 49 ps after the mean of all registers, against 87 ps in top-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - top-9
+     - top-10
+   * - WNS before repair (ps)
+     - -129.4
+     - -95.9
+   * - TNS before repair (ns)
+     - -32.86
+     - -16.23
+   * - Hold buffers
+     - 6,823
+     - 6,410
+   * - WNS after legalization (ps)
+     - -243.1
+     - -120.0
+   * - TNS after legalization (ns)
+     - -63.31
+     - -19.19
+   * - Hold after legalization, SS and FF (ps)
+     - -107.6, -119.7
+     - -66.6, -108.3
+   * - Cells
+     - 81,167
+     - 79,452
+
+Hold after legalization still misses. A probe on ``cts.odb`` with placement parasitics at FF gives the worst hold
+path between two entries of the output queue on the scan path, from ``g_entry[4]`` (clock at 356.5 ps) to
+``g_entry[0]`` (552.1 ps less 29.6 ps of common path). The later cluster's gate copy, ``u_icg_copy9``, drives its
+20 registers with a slew of 130 ps, so its registers stand far from it or from each other. The region is not
+crowded: its 11,465 cells cover 26% of the east box (1,721 of 6,632 um2) and 10% of the south box (709 of 6,895
+um2) on average. A script over ``cts.odb`` found ``u_icg_copy9``'s 20 registers spread from y = 37.3 to 129.3 um,
+and the same registers in ``repair.odb`` within x = 496.9 to 501.3 um and y = 80.7 to 91.3 um, as the tree
+stage's split of the gate had clustered them (the same split on ``repair.odb`` gives 26 clusters of at most
+21 x 17 um for ``g_entry[0]``'s gate). So the clusters were compact when split, and the stage's legalization then
+moved registers by up to 47 um. The tree picture (``tinsnips_rob_cts.png``) shows cells in an X around the output
+queue, which looks like the detailed placer's diamond search away from a full spot. The stage added 6,410 hold
+buffers and 1,083 delay-chain buffers, and 2,441 added cells joined the region's group, so that they had to fit
+inside it; where they stood before legalization was not checked. Lower placement density in the region, or fewer
+hold buffers from better balanced gate clusters, are the next step; neither was tried in this pass.
+
+Run top-10: global route
+------------------------
+
+The groute stage finished pin access in 8.9 minutes (16:23). Its global route with 50 repair rounds then ran to
+17:45 without printing a line and was stopped, so run top-10 has no ``groute.odb`` either. A probe with the same
+rounds and ``-verbose``, run beside it for about six minutes, had logged two extra iterations and was stopped to
+free cores for CI. Run top-9's groute stage had run from 14:14 to 16:23 without finishing and was stopped as well.
+Whether the router was closing on a result or circling is not known; the next pass gives the stage a bounded
+number of rounds with ``-allow_congestion``, so that it ends with an overflow figure and a congestion report.

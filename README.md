@@ -68,9 +68,9 @@ Open:
 
 * The top's global route. With `rob_drain_out` held in the south-east corner and the channels kept free of logic,
   the router's first pattern overflows the placement by 4,306 tracks (run top-10), against 43,562 in run top-8,
-  most of them on ten nets over the slices that a repair round moves around. The groute stages of runs top-8 and
-  top-9 ran over two hours without finishing and were stopped; see `runs/top_output_queue_corner.rst` for run
-  top-10's. The top has no detailed route, GDS or `signoff run`, so the checks that need them have no top figure.
+  most of them on ten nets over the slices that a repair round moves around. Still, the groute stages of runs
+  top-8 and top-9 ran over two hours and that of run top-10 82 minutes without finishing, and were stopped
+  (`runs/top_output_queue_corner.rst`). The top has no detailed route, GDS or `signoff run`, so the checks that need them have no top figure.
 * The top's timing after the tree (run top-10): setup -120.0 ps, TNS -19.2 ns, and hold -108.3 ps at FF after
   legalization, between gated clusters of the output queue whose clock arrivals differ by up to 196 ps at FF; one
   clock-gate copy there drives its cluster with a 130 ps slew. Setup repair runs at global route, on the worst
