@@ -66,3 +66,30 @@ machine's load. The mutation check now runs in CI with the bench; its first CI r
 took 874 s on 6 cores and passed with the same survivors.
 
 Not run: a second draw of mutants (``--seed``), and coverage, which joins CI at RTL freeze.
+
+Survivor of the draw after the output queue change
+--------------------------------------------------
+
+The mutation check on the RTL with the output queue written on every return (CI, ``signoff run
+signoff/tinsnips_rob.toml --only mutants``) caught 30 of 30 and 19 of 20 in control logic. Its one survivor was
+read in the mutated netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Test now
+   * - 98, ``rob_link.sv`` line 140
+     - The OR carried into tenant 11's step of the select loop for ``append_long`` is stuck at 0, so with tenant 11
+       selected ``append_long`` is taken from ``long_list[11]`` alone.
+     - None possible. The value differs only when ``append_select`` has bit 11 and a lower bit set together, but
+       reset clears it and it is loaded only with zero or ``request_select``, which is zero or
+       ``1 << alloc_tenant``, so at most one bit is ever set (the RTL assertion ``append_select_matches``). The
+       mutant passed all eight runs again when they were repeated on the mutation bench with ``+test=NAME
+       +signoff_mutant=98``.
+
+Before the first reset ``append_long`` reaches only the link write queue, whose valid bits reset, and the link
+memories behind it. That no link memory word written before reset is read afterwards rests on reading the design;
+no check of it was run. The tool's own equivalence proof for this mutant ended undecided, so it stays a survivor
+in any draw that picks it.

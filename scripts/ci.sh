@@ -37,18 +37,30 @@ signoff_step() {
   true
 }
 
-# Function checks run beside the flow, on cores of their own
+# Function checks run beside the flow, on cores of their own. Mutants run on
+# one core in a session of their own: with -j 6, one CI run stopped when a
+# bench of the unmutated design did not start ("prlimit: failed to execute
+# ...: Text file busy"), the tool starting a run's script while it was still
+# open for writing elsewhere in its parallel runs.
 function_checks() {
-  signoff_step signoff/tinsnips_rob.toml --only lock,design,bench,coverage,mutants -j 6 \
+  signoff_step signoff/tinsnips_rob.toml --only lock,design,bench,coverage -j 5 \
     --out build/signoff/ci-top-function > build/ci/top-function.log 2>&1
   echo $? > build/ci/top-function.status
-  signoff_step signoff/rob_slice.toml --only lock,design,bench,coverage -j 6 \
+  signoff_step signoff/rob_slice.toml --only lock,design,bench,coverage -j 5 \
     --out build/signoff/ci-slice-function > build/ci/slice-function.log 2>&1
   echo $? > build/ci/slice-function.status
 }
+mutant_checks() {
+  signoff_step signoff/tinsnips_rob.toml --only mutants -j 1 \
+    --out build/signoff/ci-top-mutants > build/ci/top-mutants.log 2>&1
+  echo $? > build/ci/top-mutants.status
+}
+rm -f build/ci/*.status
 function_start=$SECONDS
 function_checks &
 function_pid=$!
+mutant_checks &
+mutant_pid=$!
 
 # Flow of the slice through global placement, its early run, the top's early run
 step slice-flow make ci-flow THREADS="$threads"
@@ -61,8 +73,8 @@ step top-early signoff_step signoff/tinsnips_rob.toml --early build/tinsnips_rob
 # Floorplan and scan targets of the placed slice, and the same check on a damaged copy
 step floorplan-check make ci-floorplan THREADS="$threads"
 
-wait $function_pid
-for name in top-function slice-function; do
+wait $function_pid $mutant_pid
+for name in top-function slice-function top-mutants; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
   record "$name" "$status" $((SECONDS - function_start))
 done
