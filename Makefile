@@ -74,7 +74,7 @@ SLICE_VIEWS := $(call slice_views,abstract)
 SLICE_CTS_VIEWS := $(call slice_views,abstract-cts)
 
 $(eval $(call level_flow,rob_slice))
-$(eval $(call level_flow,tinsnips_rob,$(SLICE_CTS_VIEWS),rob_slice-abstract-cts,build/rob_slice/final.gds,rob_slice-gds,SLICE_VIEWS=abstract-cts,$(SLICE_VIEWS),rob_slice-abstract,SLICE_VIEWS=abstract))
+$(eval $(call level_flow,tinsnips_rob,$(SLICE_CTS_VIEWS),rob_slice-abstract-cts,build/rob_slice/final.gds,rob_slice-gds,SLICE_VIEWS=abstract-cts,$(SLICE_VIEWS) flow/tinsnips_rob/legalize.tcl,rob_slice-abstract,SLICE_VIEWS=abstract))
 
 # Slice abstract: the LEF, then each corner's Liberty in a session of its own
 .PHONY: rob_slice-abstract

@@ -191,8 +191,19 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not run
      - 65,338 placed, 79,452 after the tree
      - `Output queue in one corner <top_output_queue_corner.rst>`__
+   * - top-11
+     - ``tinsnips_rob``
+     - top-10's placement; region released at the tree, cells kept off wires over slices; global route finished,
+       stopped in its first incremental reroute
+     - -101.6 after the tree, -172.7 at global route before repair
+     - -17,220 after the tree, -77,328 at global route
+     - +4.4 (FF) after the tree, -135.0 (SS) at global route
+     - 87 after 30 rounds
+     - not run
+     - 79,967 after the tree
+     - `Tree legalized without the region <top_tree_legalization.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement, and
-``tinsnips_rob_cts.png`` the top of run top-10 after its clock tree. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
+``tinsnips_rob_cts.png`` the top of run top-11 after its clock tree. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the placed database.

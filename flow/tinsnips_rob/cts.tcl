@@ -7,6 +7,8 @@
 # leaf buffer, and the tree is built over registers and gates alone. The slices
 # and SRAMs are then hung on the built tree at the arrival that balances them.
 
+source flow/tinsnips_rob/legalize.tcl
+
 set sram_masters {fakeram7_256x32 fakeregfile_128x64}
 set gate_cluster_size $cts_cluster_size
 
@@ -180,6 +182,7 @@ proc place_bus_taps {} {
 
 proc before_clock_tree {} {
   global sram_masters macro_clock_pins
+  release_regions
   place_bus_taps
   split_clock_gates
   # The enables now fan out to every copy
@@ -511,6 +514,7 @@ proc after_clock_tree {} {
   global macro_clock_pins
   set block [ord::get_db_block]
   collapse_gate_trees
+  lift_off_slices
   estimate_parasitics -placement
   balance_leaves [$block findNet clk]
   set registers [register_arrival clk]
@@ -532,4 +536,11 @@ proc after_clock_tree {} {
   dict for {inst_name iterms} $srams {
     hang_sram $iterms $root $registers
   }
+
+  # The gate copies, repeaters, tree and delay buffers are legalized before
+  # hold repair, which then places its buffers among legal cells; in run
+  # top-10 one legalization of all of them and 6,410 hold buffers together
+  # grew the wire length by 21%.
+  global detail_max_displacement
+  detailed_placement -max_displacement $detail_max_displacement
 }

@@ -1,0 +1,104 @@
+Runs top-11 and top-12: the tree legalized without the region, wires kept off the slices
+========================================================================================
+
+Run top-10 stopped at global route, after a tree stage whose legalization had spread the output queue's
+registers (``runs/top_output_queue_corner.rst``). These two runs start from top-10's ``repair.odb`` (placement,
+synthesis and RTL unchanged) and change only the stages from the tree on.
+
+Why the legalization moved the registers
+----------------------------------------
+
+The tree stage's one detailed placement, after 6,410 hold buffers, reported:
+
+.. code-block:: text
+
+   Diamond Move Success:          67985 (100.00%)
+   max displacement           77.3 u
+   delta HPWL                   21 %
+
+The 67,985 cells are the cells outside the region's group. The other 11,465 are legalized by the placer's group
+pass, which packs a whole group from its region's corners when one of its cells finds no site near its place in
+the first pass. A count over 20 um squares of ``cts.odb`` against ``repair.odb`` found the square at the region's
+corner (x 480 to 500 um, y 40 to 60 um) holding 105 registers after repair and 696 after the tree, at 79% of its
+area. That is the X of cells in the picture of run top-10.
+
+A second cause lay in the channels. A script over each stage's database listed the nets with pins west and east of
+one slice, both within its height, which must run round the slice since nothing at the top crosses a slice east to
+west. There were none after placement except ``clk``, ``core_rst_n`` and ``scan_en``, 26 after the port buffers'
+repair (``resize``) and 23 after the tree: repeaters that ``repair_design`` had put on the straight line over
+slice 0 or slice 3 and that legalization had dropped into the nearest channel or column. They were the 20 nets
+with 171 overflowing cells of capacity zero each in the congestion probe of run top-10.
+
+Changes
+-------
+
+* ``flow/tinsnips_rob/legalize.tcl``, sourced by the top's tree and global route stages. The tree stage releases
+  the drain port's region before it starts, so that no later legalization works on a group. Before each
+  legalization, a cell whose nets would have to cross a slice moves to the north or south band above it, when that
+  saves more than 20 um of wire as routed round the slices.
+* ``flow/tinsnips_rob/cts.tcl``: the gate copies, repeaters, tree and delay buffers are legalized before hold
+  repair, so that hold buffers go in among legal cells.
+* ``flow/lib/groute.tcl`` and ``flow/tinsnips_rob/groute.tcl``: the router's rounds are bounded (30 at the top,
+  50 as before in the slice, whose ``groute.odb`` came out identical) and the top allows overflow and reports it.
+
+Run top-11: clock tree
+----------------------
+
+``make tinsnips_rob-cts THREADS=8``, 3,036 s.
+
+.. code-block:: text
+
+   regions: released, 9024 cells freed
+   slices: 167 cells moved off wires across a slice, 36810 um of wiring saved
+   delta HPWL                    0 %        (legalization before hold repair)
+   [INFO RSZ-0032] Inserted 6925 hold buffers.
+   max displacement           13.9 u
+   delta HPWL                    1 %        (final legalization)
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, placement estimates
+     - top-10
+     - top-11
+   * - WNS (ps)
+     - -120.0
+     - -101.6
+   * - TNS (ns)
+     - -19.19
+     - -17.22
+   * - Hold, SS and FF (ps)
+     - -66.6, -108.3
+     - +5.0, +4.4
+   * - Hold buffers
+     - 6,410
+     - 6,925
+   * - Cells
+     - 79,452
+     - 79,967
+
+The output queue now stands where placement put it (``tinsnips_rob_cts.png``). The worst setup path ran from
+``alloc_valid`` to ``u_alloc/alloc_ready``, whose clock arrived at 497.5 ps against a mean of 592.9 ps.
+
+Run top-11: global route
+------------------------
+
+The first global route of the top to finish: pin access in 9 minutes, then 30 rounds in 24 minutes.
+
+.. code-block:: text
+
+   Total         15808446       2435173           15.40%             1 /  7 / 87
+   [INFO GRT-0018] Total wirelength: 1551914 um
+   [INFO GRT-0303] Global routing runtime = 00:24:05
+
+The 87 overflowing edges are all but one vertical, at the south edge of slice 2 (x 300 to 360 um, y 40 to 60 um).
+On global-route parasitics, before any repair, setup read -172.7 ps (TNS -77.3 ns) and hold -135.0 ps at SS and
+-112.9 ps at FF. The worst setup path, inside ``u_alloc`` from ``cap_room[19]`` to ``tag_room[156]``, had +2.6 ps
+on placement estimates; its launch clock arrived at 573.5 ps there and 731.8 ps at global route, its capture clock
+at 480.6 and 504.2 ps. The launch branch runs through ``clkbuf_1_1_1_clk`` in the channel west of slice 2 and
+``clkbuf_1_1_2_clk`` in the channel east of it, both at y = 167 um, so the trunk net between them must go round
+the slice. The same script, run over clock nets, found it the only clock net across a slice.
+
+The stage was stopped 16 minutes into its first incremental reroute, which the flow called without a bound on its
+rounds and without allowing overflow, so that the 87 edges left could have stopped the stage with an error after
+50 more rounds. Both incremental calls now take the stage's bound and options.
