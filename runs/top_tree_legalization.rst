@@ -102,3 +102,82 @@ the slice. The same script, run over clock nets, found it the only clock net acr
 The stage was stopped 16 minutes into its first incremental reroute, which the flow called without a bound on its
 rounds and without allowing overflow, so that the 87 edges left could have stopped the stage with an error after
 50 more rounds. Both incremental calls now take the stage's bound and options.
+
+Scan shift on run top-11's tree
+-------------------------------
+
+``scripts/check_scan_shift tinsnips_rob`` with ``SLICE_DB=build/rob_slice/final.odb`` and ``TOP_DB`` set to
+top-11's ``cts.odb`` (the same chains as run top-10, with 6,925 hold buffers on their paths) shifted through all
+12 chains in 2,089 s:
+
+.. code-block:: text
+
+   PASS chain 8: 4373 flops, 67 bits out as shifted in, inverted
+   PASS chain 11: 137 flops, 4303 bits out as shifted in, inverted
+   check_scan_shift: PASS tinsnips_rob, 12 chains
+
+Run top-12: clock tree
+----------------------
+
+Top-11 plus one change: the cells off wires across slices are also moved once the tree is built, before its
+leaves are balanced, with clock nets counted as well (``after_clock_tree`` in ``flow/tinsnips_rob/cts.tcl``).
+``make tinsnips_rob-groute THREADS=8``, tree stage 2,719 s.
+
+.. code-block:: text
+
+   slices: 176 cells moved off wires across a slice, 36517 um of wiring saved
+   cts: 336 leaf nets from 347.0 to 680.6 ps, target 543.2 ps, 244 padded with 1082 buffers
+   [INFO RSZ-0032] Inserted 6713 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, placement estimates
+     - top-11
+     - top-12
+   * - WNS (ps)
+     - -101.6
+     - -97.2
+   * - TNS (ns)
+     - -17.22
+     - -21.68
+   * - Hold, SS and FF (ps)
+     - +5.0, +4.4
+     - +9.5, -8.3
+   * - Hold buffers
+     - 6,925
+     - 6,713
+   * - Cells
+     - 79,967
+     - 79,754
+
+Run top-12: global route
+------------------------
+
+Pin access took 9 minutes and 30 rounds 25 minutes (``Global routing runtime = 00:24:49``), leaving 83
+overflowing edges, 80 of them vertical at the south edge of slice 2 (y = 43 to 47 um), on the return bus's taps
+and nets (``ret_data[1458]``, ``bus_tap_u_slice2_ret_data_206_net`` and their neighbours).
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, before repair
+     - top-11
+     - top-12
+   * - Overflow
+     - 87
+     - 83
+   * - WNS (ps)
+     - -172.7
+     - -120.5
+   * - TNS (ns)
+     - -77.33
+     - -35.43
+   * - Hold, SS and FF (ps)
+     - -135.0, -112.9
+     - -43.1, -64.9
+
+With the trunk kept off slice 2, the worst path is no longer a clock branch. It runs inside ``u_comp_in`` from
+``table_read_tag[2]`` through five BUFx2 in series, each driving ten loads with slews of 105 to 228 ps, which is
+the electrical repair's work in the same stage. The next paths run from the link queue's entries to
+``u_drain_arb/lookup_group`` (-112.2 ps).

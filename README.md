@@ -13,14 +13,16 @@ The design is **not signed off**. The RTL is frozen at commit `01dc191`, with on
 `rob_drain_out` for a timing report (the output queue's entry gates no longer see `drain_ready`). The data slice
 `rob_slice` is routed on the second floorplan and its full sign-off run ends SIGNOFF PASS with 27 checks passed
 (run slice-4). The top level `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its
-south-east corner, and has its own clock tree (run top-10), but after the tree setup misses by 120 ps and hold by
-108 ps, and it has no detailed routing, GDS or full sign-off run yet. `make signoff` has not been run end to end.
+south-east corner, has its own clock tree and finishes global routing with 83 overflowing edges (run top-12), but
+at global route, before repair, setup misses by 120.5 ps and hold by 64.9 ps, and it has no detailed routing, GDS
+or full sign-off run yet. `make signoff` has not been run end to end.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), made on the commits that add them.
 Sign-off figures come from `signoff run signoff/rob_slice.toml -j 4 --record` on run slice-4. Top timing figures
-are the flow's own estimates (ideal clocks up to placement, the built tree from run top-10 on), on the slice's views
+are the flow's own estimates (ideal clocks up to placement, the built tree from the tree stage on, global-route
+parasitics at global route), on the slice's views
 and on SRAM views that exist at the typical corner only.
 
 | Target | Specification | Measured | Run |
@@ -30,10 +32,11 @@ and on SRAM views that exist at the typical corner only.
 | Setup, `rob_slice` | met at SS, 1111 ps | +38.8 ps at SS, every mode and corner | run slice-4, sign-off |
 | Hold, `rob_slice` | met at SS, TT and FF | +0.9 ps | run slice-4, sign-off |
 | Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -0.3 ps, TNS -0.6 ps, legal and stitched | run top-10 (`make tinsnips_rob-repair`) |
-| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -120.0 ps, TNS -19.2 ns; hold -66.6 ps (SS), -108.3 ps (FF) after 6,410 hold buffers and legalization | run top-10 (`make tinsnips_rob-cts`), flow estimate |
+| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -97.2 ps, TNS -21.7 ns; hold +9.5 ps (SS), -8.3 ps (FF) after 6,713 hold buffers and legalization | run top-12 (`make tinsnips_rob-cts`), flow estimate |
+| Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | before repair: setup -120.5 ps, TNS -35.4 ns; hold -43.1 ps (SS), -64.9 ps (FF); 83 overflowing edges | run top-12 (`make tinsnips_rob-groute`), flow estimate |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 19,026 routed with 2,159 taps | `make rob_slice-synth`, run slice-4 |
-| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 synthesized (52,709 without buffers and ties), 65,338 placed, 79,452 after the tree and hold repair | `make tinsnips_rob-synth`, run top-10 |
-| SLVT share | at most 32% of cells | 0.6% slice, 8.5% top after the tree | runs slice-4 and top-10 |
+| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 59,953 synthesized (52,709 without buffers and ties), 65,338 placed, 79,754 after the tree and hold repair | `make tinsnips_rob-synth`, runs top-10 and top-12 |
+| SLVT share | at most 32% of cells | 0.6% slice, 8.5% top after the tree | runs slice-4 and top-12 |
 | Slice utilization | 52% at RTL freeze | 52.45% at the freeze (run slice-3), 51.66% on the second floorplan (cell and macro area over the 17,374 um2 core) | runs slice-3 and slice-4, sign-off |
 | Outline | 2:1, channels at most 12 um | 580 x 290 um die, 100 x 180 um slices, 10 um channels | floorplan scripts, run top-10 |
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` |
@@ -56,25 +59,27 @@ Closed:
   ends SIGNOFF PASS (run slice-4), with no slew misses left.
 * The top's clock tree is designed rather than stock: large clock gates split per register cluster, one tree over
   registers and gates, delay chains that halve the leaves' spread, and the slices and SRAMs hung at the arrivals
-  that balance them (run top-10). Scan shift through all 12 chains passed on the top after its tree of run top-7
-  (`make gatesim-scan` on `cts.odb`, 40 minutes), and through both chains of the routed slice of run slice-4
-  (`make gatesim-scan-slice GATESIM_SLICE_DB=build/rob_slice/final.odb`, 1,693 flops each). The top's was not run
-  again on the second floorplan.
+  that balance them. From the tree on, the drain port's region is released and cells are kept off wires that
+  would cross a slice, so the tree's legalization no longer spreads the output queue (runs top-11 and top-12,
+  `runs/top_tree_legalization.rst`). Scan shift through all 12 chains passed on the top after the tree of run
+  top-11, with the routed slice (`scripts/check_scan_shift tinsnips_rob`, 2,089 s), and through both chains of the
+  routed slice of run slice-4 (`make gatesim-scan-slice GATESIM_SLICE_DB=build/rob_slice/final.odb`, 1,693 flops
+  each).
+* The top's global route finishes: 30 bounded rounds in 25 minutes leave 83 overflowing edges, at the return bus's
+  taps on the south edge of slice 2 (run top-12).
 * The project's own checks run and fail on their bad inputs: the floorplan and scan check (CI), scan shift through
   every chain of both placed levels (`make gatesim-scan-slice gatesim-scan`), the four-state reset simulation of
   the top (`make gatesim-reset`), flat timing and the targets that `signoff` does not judge (`mk/checks.mk`).
 
 Open:
 
-* The top's global route. With `rob_drain_out` held in the south-east corner and the channels kept free of logic,
-  the router's first pattern overflows the placement by 4,306 tracks (run top-10), against 43,562 in run top-8,
-  most of them on ten nets over the slices that a repair round moves around. Still, the groute stages of runs
-  top-8 and top-9 ran over two hours and that of run top-10 82 minutes without finishing, and were stopped
-  (`runs/top_output_queue_corner.rst`). The top has no detailed route, GDS or `signoff run`, so the checks that need them have no top figure.
-* The top's timing after the tree (run top-10): setup -120.0 ps, TNS -19.2 ns, and hold -108.3 ps at FF after
-  legalization, between gated clusters of the output queue whose clock arrivals differ by up to 196 ps at FF; one
-  clock-gate copy there drives its cluster with a 130 ps slew. Setup repair runs at global route, on the worst
-  quarter of the failing endpoints.
+* The top's repairs at global route, detailed route, ECO, GDS and `signoff run`. Run top-12's groute stage had
+  not saved `groute.odb` when it was stopped (`runs/top_tree_legalization.rst`), so the checks that need a routed
+  top have no top figure.
+* The top's timing at global route before repair (run top-12): setup -120.5 ps, TNS -35.4 ns, hold -64.9 ps at FF.
+  The worst paths are a chain of weak buffers in `u_comp_in`, which the stage's electrical repair works on, and the
+  link queues' entries into `u_drain_arb/lookup_group`. The leaves of the tree still arrive 347 to 681 ps before
+  padding and 528 to 681 ps after it.
 * Flat timing and the target checks on routed databases, which need both levels' full sign-off runs, and
   `make signoff` from a clean checkout.
 * The top's size: 52,709 cells against a ceiling of 54,000 (1.5 times the `cells` setting of 36,000).
@@ -90,8 +95,9 @@ and gcc (`make model`, outside CI).
 
     make ci
 
-`.ci/run` calls it. It runs the sign-off command's lock, design, bench, coverage and mutant checks on the top, its
-lock, design, bench and coverage checks on the slice, the flow through global placement of `rob_slice`, `signoff run --early` on
+`.ci/run` calls it. It runs the sign-off command's lock, design, bench and coverage checks on both levels, the
+mutant check on the top (on one core, about 40 minutes, since one CI run at six cores stopped when a bench run
+failed to start with "Text file busy"), the flow through global placement of `rob_slice`, `signoff run --early` on
 the placed slice and on the top's synthesized netlist, and the floorplan and scan check on the placed slice, which
 must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 
