@@ -202,6 +202,17 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not run
      - 79,967 after the tree
      - `Tree legalized without the region <top_tree_legalization.rst>`__
+   * - top-12
+     - ``tinsnips_rob``
+     - top-11 with the trunk kept off the slices; global route finished, setup repair at global route stopped
+       after 800 moves
+     - -97.2 after the tree, -120.5 at global route before repair, -59.6 when stopped
+     - -21,680 after the tree, -35,425 at global route, -18,271 when stopped
+     - -8.3 (FF) after the tree, -64.9 (FF) at global route before repair
+     - 83 after 30 rounds, 89 after the first repair
+     - not run
+     - 79,754 after the tree
+     - `Tree legalized without the region <top_tree_legalization.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement, and

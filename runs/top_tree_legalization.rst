@@ -181,3 +181,27 @@ With the trunk kept off slice 2, the worst path is no longer a clock branch. It 
 ``table_read_tag[2]`` through five BUFx2 in series, each driving ten loads with slews of 105 to 228 ps, which is
 the electrical repair's work in the same stage. The next paths run from the link queue's entries to
 ``u_drain_arb/lookup_group`` (-112.2 ps).
+
+The stage's electrical repair then fixed 225 slew misses with 389 buffers, and its incremental reroute ended with
+89 overflowing edges. Setup repair took the worst quarter of the 876 failing endpoints (219) and logged:
+
+.. code-block:: text
+
+      Iter   |   WNS    |   StTNS    |   EnTNS    | Viol Endpts
+          0* | -120.446 |   -42172.9 |   -35425.4 |    876
+        400* |  -50.922 |   -27945.0 |   -19002.5 |    876
+        800* |  -59.560 |   -28695.0 |   -18270.9 |    876
+
+After about 50 minutes and 800 moves its endpoint TNS had stopped falling and WNS swung between -47.6 and -59.6 ps,
+the worst endpoints taking turns between ``u_drain_arb/lookup_group``, ``u_alloc`` and the APB counters. The stage
+was stopped there, before hold repair, to land this record, so run top-12 has no ``groute.odb``.
+
+Not done
+--------
+
+* Hold repair, the final reroute and ``groute.odb`` of run top-12, then detailed route, ECO, GDS and the top's
+  ``signoff run``. Bounding setup repair at global route (fewer endpoints, or a move limit) is the next change to
+  the stage, so that it reaches hold repair in a known time.
+* The 83 to 89 edges over the return bus's taps at slice 2's south edge were read, not fixed.
+* The tree's leaves still spread from 528 to 681 ps after padding, and the links' entries into ``u_drain_arb``
+  lead the setup misses; neither was worked on in these runs.

@@ -73,9 +73,10 @@ Closed:
 
 Open:
 
-* The top's repairs at global route, detailed route, ECO, GDS and `signoff run`. Run top-12's groute stage had
-  not saved `groute.odb` when it was stopped (`runs/top_tree_legalization.rst`), so the checks that need a routed
-  top have no top figure.
+* The top's repairs at global route, detailed route, ECO, GDS and `signoff run`. Run top-12's groute stage was
+  stopped after 50 minutes of setup repair (WNS from -120.5 to -59.6 ps, TNS from -35.4 to -18.3 ns), before hold
+  repair, so it saved no `groute.odb` (`runs/top_tree_legalization.rst`), and the checks that need a routed top
+  have no top figure. Setup repair at global route needs a bound.
 * The top's timing at global route before repair (run top-12): setup -120.5 ps, TNS -35.4 ns, hold -64.9 ps at FF.
   The worst paths are a chain of weak buffers in `u_comp_in`, which the stage's electrical repair works on, and the
   link queues' entries into `u_drain_arb/lookup_group`. The leaves of the tree still arrive 347 to 681 ps before
@@ -96,7 +97,7 @@ and gcc (`make model`, outside CI).
     make ci
 
 `.ci/run` calls it. It runs the sign-off command's lock, design, bench and coverage checks on both levels, the
-mutant check on the top (on one core, about 40 minutes, since one CI run at six cores stopped when a bench run
+mutant check on the top (on one core: 2,233 s alone with `-j 1`, 37 minutes for all of `.ci/run`; since one CI run at six cores stopped when a bench run
 failed to start with "Text file busy"), the flow through global placement of `rob_slice`, `signoff run --early` on
 the placed slice and on the top's synthesized netlist, and the floorplan and scan check on the placed slice, which
 must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
