@@ -20,6 +20,7 @@ open_stage route
 # flow/LEVEL/eco.tcl)
 set eco_repair_slew 1
 set setup_repair_args {-repair_tns 100}
+set eco_end_iterations 64
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
   source flow/$::env(LEVEL)/eco.tcl
 }
@@ -121,7 +122,7 @@ proc pins_without_access {} {
 
 pin_access
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $eco_end_iterations -verbose 1} message]} {
     break
   }
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
