@@ -1,5 +1,7 @@
 # Layout picture of a level from its instance boxes (scripts/dump_boxes.tcl)
 # usage: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd png=PNG [-rd width=600]
+#   [-rd markers=REPORT]   a detailed router's DRC report, each marker drawn as a 4 um red square
+import re
 import pya
 
 size = int(globals().get("width", "600"))
@@ -37,6 +39,18 @@ for line in open(boxes):
         total[1] += cell_box.center().y
         total[2] += 1
 
+# Router markers, enlarged so that a single one shows
+marker_file = globals().get("markers")
+if marker_file:
+    pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
+    found = 0
+    for match in pattern.finditer(open(marker_file).read()):
+        marker = box(match.groups())
+        centre = marker.center()
+        top.shapes(layer_of("markers")).insert(pya.DBox(centre.x - 2, centre.y - 2, centre.x + 2, centre.y + 2))
+        found += 1
+    print(f"{found} router markers from {marker_file}")
+
 # Unit names at the centre of their cells
 for group, (x, y, count) in sums.items():
     if group != "other" and count > 200:
@@ -64,6 +78,8 @@ while not layer.at_end():
         colour, pattern = "#808080", 2
     elif name == "macro":
         colour, pattern = "#303030", 5
+    elif name == "markers":
+        colour, pattern = "#d00000", 0
     else:
         colour, pattern = colours[number % len(colours)], 0
         number += 1

@@ -21,6 +21,7 @@ open_stage route
 set eco_repair_slew 1
 set setup_repair_args {-repair_tns 100}
 set eco_end_iterations 64
+set eco_global_route_args {}
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
   source flow/$::env(LEVEL)/eco.tcl
 }
@@ -104,7 +105,7 @@ dict for {name pins} $after {
   incr rerouted
 }
 puts "eco: [llength [dict keys $after]] nets, $rerouted changed and routed again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental {*}$eco_global_route_args -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Pins whose access the router reports lost (DRT-1231) are read back from the
 # stage's log, and their nets' wires go too before the next try.

@@ -4,3 +4,9 @@ set setup_repair_args {}
 
 # The ECO's router is bounded like the route stage's (flow/tinsnips_rob/route.tcl)
 set eco_end_iterations 4
+
+# The incremental global route takes the global route stage's bounds
+# (flow/tinsnips_rob/groute.tcl): unbounded, run top-17's ECO spent 40 minutes
+# in FastRoute's rounds against overflow on 8,662 changed nets and was stopped,
+# and without -allow_congestion the overflow that it leaves would stop it.
+set eco_global_route_args {-congestion_iterations 30 -allow_congestion -verbose}
