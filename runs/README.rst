@@ -263,8 +263,31 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - 69,410 router violations after the first pass, 23,333 after the second
      - 81,340 at global route
      - `Both levels rebuilt, first top detailed route <top_first_route.rst>`__
+   * - slice-6
+     - ``rob_slice``
+     - slice-5's route, ECO and views run again on the changed route and ECO stages
+     - as slice-5
+     - as slice-5
+     - as slice-5
+     - as slice-5
+     - 0
+     - as slice-5
+     - `Top routed in bounded passes <top_routed.rst>`__
+   * - top-17
+     - ``tinsnips_rob``
+     - top-16's global route; detailed route in seven passes, saved; first ECO stopped in its incremental global
+       route
+     - -200.1 on extraction of the routed top
+     - -58,104
+     - -74.1 (SS), -98.9 (FF) on extraction
+     - 89 at global route
+     - 2,443 router markers after the last pass
+     - 81,340 routed, fillers aside
+     - `Top routed in bounded passes <top_routed.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
-slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement, and
-``tinsnips_rob_cts.png`` the top of run top-11 after its clock tree. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Both are drawn
-by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the placed database.
+slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,
+``tinsnips_rob_cts.png`` the top of run top-11 after its clock tree, ``tinsnips_rob_routed.png`` the top of run
+top-17 after detailed routing, and ``tinsnips_rob_routed_markers.png`` the same with the router's 2,443 markers
+of its last pass as red squares. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Each is drawn
+by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the database of the stage named.

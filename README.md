@@ -9,14 +9,17 @@ data slice, `rob_slice`, with 26 SRAMs.
 
 ![Routed data slice, cells coloured by unit, SRAMs hatched](runs/rob_slice_routed.png)
 
+![Routed top level with the router's last markers in red, slices and SRAMs hatched](runs/tinsnips_rob_routed_markers.png)
+
 The design is **not signed off**. The RTL is frozen at commit `01dc191`, with one later change inside
 `rob_drain_out` for a timing report (the output queue's entry gates no longer see `drain_ready`). The data slice
 `rob_slice` is routed on the second floorplan and its full sign-off run ends SIGNOFF PASS with 28 checks passed
 (run slice-5, which rebuilt run slice-4 from an empty build folder with the same figures). The top level
 `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its south-east corner, has its own
-clock tree, and its global route stage now finishes with hold repair and 89 overflowing edges (run top-16). At
-global route setup misses by 120.4 ps and hold by 59.7 ps at FF. Its first detailed route was stopped in its third
-pass with 23,333 violations left after the second, so the top has no GDS or full sign-off run yet. `make signoff` has not been run end to end.
+clock tree, and is detailed-routed (run top-17): seven bounded passes of the router left 2,443 violations, 2,395
+of them in three crowded places (the west edge, slice 2's south edge and the drain corner). On its own extraction
+the routed top misses setup by 200.1 ps and hold by 98.9 ps at FF. Its ECO stage, final database, GDS and full
+sign-off run have not finished yet. `make signoff` has not been run end to end.
 
 ## Targets and results
 
@@ -35,6 +38,7 @@ and on SRAM views that exist at the typical corner only.
 | Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -0.3 ps, TNS -0.6 ps, legal and stitched | run top-10 (`make tinsnips_rob-repair`) |
 | Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -97.2 ps, TNS -21.7 ns; hold +9.5 ps (SS), -8.3 ps (FF) after 6,713 hold buffers and legalization | run top-12 (`make tinsnips_rob-cts`), flow estimate |
 | Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | after repair: setup -120.4 ps, TNS -36.3 ns; hold -15.9 ps (SS), -59.7 ps (FF); 89 overflowing edges | run top-16 (`make tinsnips_rob-groute`), flow estimate |
+| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | before the ECO: setup -200.1 ps, TNS -58.1 ns; hold -74.1 ps (SS), -98.9 ps (FF); 418 slew misses | run top-17 (`make tinsnips_rob-route`, the ECO stage's extraction), flow estimate |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 19,026 routed with 2,159 taps | `make rob_slice-synth`, run slice-4 |
 | Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 60,160 synthesized (53,033 without buffers and ties), 65,338 placed, 79,754 after the tree and hold repair | `make tinsnips_rob-synth` (run top-13), runs top-10 and top-12 |
 | SLVT share | at most 32% of cells | 0.6% slice, 8.5% top after the tree | runs slice-4 and top-12 |
@@ -43,7 +47,7 @@ and on SRAM views that exist at the typical corner only.
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` |
 | Static IR drop | 1% slice, 2% top | 0.51% slice, top not run | run slice-4, sign-off |
 | Power | | 43.5 mW slice | run slice-4, sign-off |
-| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass, 0 router violations; top not run | run slice-4, sign-off |
+| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass, 0 router violations; top: 2,443 router violations after seven passes, sign-off not run | run slice-4, sign-off; run top-17 (`make tinsnips_rob-route`) |
 
 ## What is closed and what is open
 
@@ -74,17 +78,22 @@ Closed:
 
 Open:
 
-* The top's detailed route, ECO, GDS and `signoff run`. Run top-16's detailed route was stopped at the end of
-  the session, in its third pass, 64 minutes in on 14 threads, with 69,410 violations after the first pass and 23,333
-  after the second (`runs/top_first_route.rst`), so the checks that need a
-  routed top have no top figure.
-* The top's setup: -120.4 ps and TNS -36.3 ns at global route (run top-16). The global route stage has no setup
+* The top's ECO, final database, GDS and `signoff run`. The detailed route of run top-17 is saved with 2,443
+  router violations after seven bounded passes; its first ECO was stopped in an unbounded incremental global
+  route, which is now bounded like the global route stage's (`runs/top_routed.rst`). The checks that need a final
+  top have no top figure.
+* The router's violations lie where cells or nets are crowded: `u_comp_in` against the west pins (10 um bins at
+  73 to 82% cell area), the return bus's taps at slice 2's south edge (where global routing overflows), and the
+  output queue in the drain corner (bins at 97 to 102%). The fix is in the top's placement, not in the router.
+* The top's setup: -200.1 ps and TNS -58.1 ns on the routed top's extraction (run top-17), -120.4 ps at global
+  route (run top-16). The worst paths run inside `u_alloc`, launched 175 to 196 ps after they are captured: the
+  launch side's branch of the tree crosses slice 1 from a level-5 buffer south of the slices to a repeater
+  (`wire6767`, BUFx16f) that drives 15 leaf buffers 30 to 40 um away, and its stage takes 191.8 ps against 91.4 ps
+  on the capture side. Closing it lies in that branch of the tree. The global route and ECO stages have no setup
   repair, because `repair_timing -max_iterations` bounds only the first of its phases and the second made WNS worse
-  (runs top-13 and top-14), and the ECO stage has none either. The worst paths are a chain of weak buffers in
-  `u_comp_in` and the link queues' entries into `u_drain_arb/lookup_group`. The leaves of the tree arrive 528 to
-  681 ps after padding.
-* The top's hold at global route: -59.7 ps at FF after repair on placement parasitics (run top-16), left to the
-  ECO stage's repair on extracted parasitics, which has not run on the top.
+  (runs top-13 and top-14).
+* The top's hold: -98.9 ps at FF on the routed top's extraction, which the ECO stage repairs (1,039 buffers in the
+  stopped first run).
 * The 89 overflowing edges at global route, at the return bus's taps on slice 2's south edge.
 * Flat timing and the target checks on routed databases, which need both levels' full sign-off runs, and
   `make signoff` from a clean checkout.
