@@ -147,4 +147,21 @@ now takes a level's arguments for that call (``eco_global_route_args``), and the
 stage. The slice's ECO, changed only in that it passes no arguments, was run again and kept its database byte for
 byte.
 
-The ECO stage was started again on the same ``route.odb`` with the bounded incremental global route.
+The second run, on the same ``route.odb`` with the bounded incremental global route, made the same repair and
+changed the same 8,662 nets, and its incremental global route logged ``rerouting 7042 nets`` and then nothing for
+29 minutes (a stack sample again in ``FastRouteCore::mazeRouteMSMD``). It was stopped. The repair's buffers are
+1,375, but its legalization had moved cells by 3,454 um in all, each move changing the nets of a cell that the
+repair never touched. The ECO now locks every cell that keeps its master around the legalization, so that only
+new and resized cells move, as the ECO of an unchanged routed block should.
+
+The third run repeated the repair and then logged:
+
+.. code-block:: text
+
+   eco: 81329 unchanged cells locked, 16257 free
+   total displacement       2113.0 u
+   max displacement           39.7 u
+   eco: 86112 nets, 3423 changed and routed again
+   [INFO GRT-0009] rerouting 3326 nets.
+
+ECO_RESULT

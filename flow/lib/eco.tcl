@@ -75,6 +75,15 @@ set before [net_signatures]
 remove_fillers
 global_route -start_incremental
 
+# Each cell's master before the repair. Cells that keep theirs are locked
+# around the legalization, so that only new and resized cells move and only
+# their nets are routed again: with every cell free, run top-17's legalization
+# moved cells by 3,454 um in all and changed 8,662 nets for 1,375 new buffers.
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # New buffers' nets have no extracted parasitics, so the repair reads them as
 # placement estimates.
 estimate_parasitics -placement
@@ -91,7 +100,20 @@ if {$setup_slack < 0 && [llength $setup_repair_args]} {
 if {$hold_slack < 0} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 }
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked, [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] free"
 detailed_placement {*}[expr {[info exists detail_max_displacement] ? [list -max_displacement $detail_max_displacement] : {}}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set after [net_signatures]
