@@ -164,4 +164,40 @@ The third run repeated the repair and then logged:
    eco: 86112 nets, 3423 changed and routed again
    [INFO GRT-0009] rerouting 3326 nets.
 
-ECO_RESULT
+Its incremental global route and the router's pin access took about 13 minutes together, and global routing left
+657 overflowing edges among the rerouted nets:
+
+.. code-block:: text
+
+   Total         13083727        120894            0.92%             5 /  9 / 657
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its detailed route (four passes at most) started 31 minutes into the stage. Its first pass took 22 minutes and
+ended far above the route stage's 2,443:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44744.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    636      0    600      0    108      0    112      0
+   EOL                  0    434      0    366      0    339      0    147      0     93      0     20
+   Metal Spacing    17250   3509      0    827      0    299      0    143      0    103      0     23
+   Recheck              0    223      0    442      0    829      0    496      0    158      0     47
+   Short                0   3165     92   2493     35   2277     83   1266     17    716     28    171
+   eolKeepOut           0   2241      0   1535      0   1932      0    912      0    493      0     84
+
+17,250 of them are M1 spacing, where the route stage's last pass had one. M1 holds only the cells' own shapes and
+rails, so these come from the ECO's placement rather than from its wires; which pairs of cells they lie between
+was not read, since the ECO writes its marker report only at its end. The run was still in its second pass when
+the session ended, so the ECO's result, the final database, the GDS and the top's sign-off run are not in this
+record.
+
+Not done
+--------
+
+* The cause of the ECO's 17,250 M1 spacing markers: the marker report of a pass (``-drc_report_iter_step``) would
+  place them, and the cells beside each tell whether the new buffers or the locked cells' neighbours break the rule.
+* The ECO's result, the final database, GDS, the top's full ``signoff run``, flat timing, the target checks, the
+  clock report and the scan and reset simulations on the routed top.
+* The placement fixes for the three crowded places and the tree fix for ``u_alloc``'s branch, which need the top to
+  be placed, clocked and routed again.

@@ -79,9 +79,12 @@ Closed:
 Open:
 
 * The top's ECO, final database, GDS and `signoff run`. The detailed route of run top-17 is saved with 2,443
-  router violations after seven bounded passes; its first ECO was stopped in an unbounded incremental global
-  route, which is now bounded like the global route stage's (`runs/top_routed.rst`). The checks that need a final
-  top have no top figure.
+  router violations after seven bounded passes. Its first ECO run was stopped in an unbounded incremental global
+  route, and its second in the same round bounded, since the legalization had moved untouched cells and changed
+  8,662 nets. The ECO now bounds that round like the global route stage and locks unchanged cells, which cut the
+  nets to route again to 3,423. That third run's router then read 44,744 violations after its first pass, 17,250
+  of them M1 spacing, which points at the ECO's placement and is not yet explained; it was still routing when the
+  session ended (`runs/top_routed.rst`). The checks that need a final top have no top figure.
 * The router's violations lie where cells or nets are crowded: `u_comp_in` against the west pins (10 um bins at
   73 to 82% cell area), the return bus's taps at slice 2's south edge (where global routing overflows), and the
   output queue in the drain corner (bins at 97 to 102%). The fix is in the top's placement, not in the router.
