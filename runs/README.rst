@@ -275,8 +275,8 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - `Top routed in bounded passes <top_routed.rst>`__
    * - top-17
      - ``tinsnips_rob``
-     - top-16's global route; detailed route in seven passes, saved; first ECO stopped in its incremental global
-       route
+     - top-16's global route; detailed route in seven passes, saved; two ECO runs stopped in their incremental
+       global route, a third with locked cells at 44,744 router violations after its first pass, still routing
      - -200.1 on extraction of the routed top
      - -58,104
      - -74.1 (SS), -98.9 (FF) on extraction
