@@ -1,5 +1,5 @@
-Run top-17: the top routed in bounded passes, its ECO, GDS and first sign-off figures
-====================================================================================
+Run top-17: the top routed in bounded passes, and its ECO
+=========================================================
 
 Run top-17 starts from run top-16's ``groute.odb`` (synthesis, placement, tree and global route unchanged, their
 inputs hashing as before) and takes the top through detailed routing, the timing ECO, the final database and GDS
