@@ -22,8 +22,16 @@ set eco_repair_slew 1
 set setup_repair_args {-repair_tns 100}
 set eco_end_iterations 64
 set eco_global_route_args {}
+# A level may keep its routed database as it is (eco_repair 0 in its
+# flow/LEVEL/eco.tcl); its misses then stand in sign-off's list.
+set eco_repair 1
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
   source flow/$::env(LEVEL)/eco.tcl
+}
+if {!$eco_repair} {
+  puts "eco: repairs held back at this level, the routed database is kept as it is"
+  file copy -force $build/route.odb $build/eco.odb
+  exit
 }
 
 proc extract_and_read {database spef} {
