@@ -67,25 +67,22 @@ if {[llength $slices] != 4} {
   problem "[llength $slices] rob_slice instances, wanted 4"
 }
 
-# Parasitics: the top's nets, then each slice's own under its instance
+# Parasitics: the top's nets, then each slice's own under its instance. The
+# SPEF reader maps the file's divider (| in OpenROAD's SPEF) onto sta's own (/)
+# and escapes a / inside a name, which then matches the flat netlist's escaped
+# names such as \u_alloc/_11633_. With sta's divider set to the file's, those
+# names went unmatched and 117,178 drivers of the top were left without
+# parasitics (run top-18).
 proc read_parasitics {} {
   global slices
   foreach {file path} [concat [list $::env(TOP_SPEF) {}] [concat {*}[lmap slice $slices {
     list $::env(SLICE_SPEF) $slice
   }]]] {
-    set channel [open $file]
-    set divider /
-    while {[gets $channel line] >= 0} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $channel
-    sta::set_path_divider $divider
     if {$path eq ""} {
       read_spef $file
     } else {
       read_spef -path $path $file
     }
-    sta::set_path_divider /
   }
 }
 
