@@ -101,34 +101,67 @@ if {[info exists keep_out]} {
     }
   }
 
+  # Signal wires, read with the wire decoder: each segment between two points
+  # of a path, each via at its point (0.1 um around it) and each patch at its
+  # point.
+  # The path iterator (odb::dbWirePathItr) aborted openroad with a corrupted
+  # heap on the routed top's first wire that ends in a patch rectangle (run
+  # top-18), so it is not used. A segment counts with half its layer's width
+  # on either side of its centre line.
   set routed 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    set shapes [odb::dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set low [via_low $via]
-        } else {
-          set low [low_metal [$shape getTechLayer]]
+    $decoder begin $wire
+    set layer NULL
+    set last {}
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+      if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+        # a new path, junction, short or virtual wire: its layer, no point yet
+        set layer [$decoder getLayer]
+        set last {}
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set from [expr {[llength $last] ? $last : $point}]
+        set last $point
+        if {$layer eq "NULL" || ![low_metal $layer]} continue
+        set half [expr {[$layer getWidth] / 2}]
+        lassign $from xa ya
+        lassign $point xb yb
+        set box [list [um [expr {min($xa, $xb) - $half}]] [um [expr {min($ya, $yb) - $half}]] \
+          [um [expr {max($xa, $xb) + $half}]] [um [expr {max($ya, $yb) + $half}]]]
+        if {[overlaps $box $keep_out]} {
+          lappend found "wire of [$net getName]"
         }
-        if {$low && [overlaps [box_um $shape] $keep_out]} {
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+        set layer [$decoder getLayer]
+        if {![llength $last] || ![via_low $via]} continue
+        lassign $last x y
+        set box [list [um [expr {$x - 100}]] [um [expr {$y - 100}]] [um [expr {$x + 100}]] [um [expr {$y + 100}]]]
+        if {[overlaps $box $keep_out]} {
+          lappend found "wire of [$net getName]"
+        }
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        if {![llength $last] || $layer eq "NULL" || ![low_metal $layer]} continue
+        # The decoder's offsets of a patch come back only through reference
+        # arguments, which Tcl cannot pass; the router's patches reach a few
+        # tens of nm from their point, so 0.2 um around the point stands in.
+        lassign $last x y
+        set box [list [um [expr {$x - 200}]] [um [expr {$y - 200}]] [um [expr {$x + 200}]] [um [expr {$y + 200}]]]
+        if {[overlaps $box $keep_out]} {
           lappend found "wire of [$net getName]"
         }
       }
     }
-    odb::delete_dbWirePathItr $shapes
   }
+  odb::delete_dbWireDecoder $decoder
 
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
