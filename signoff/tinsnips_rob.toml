@@ -46,3 +46,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches chains 8 to 11 after placement"
+
+# Registers are 32-bit words, so the byte offset is not decoded. The APB slave
+# starts an access on psel while pready is low and answers with a registered
+# pready in the access phase, so it needs no penable; the slave's protocol
+# assertion reads penable in simulation only.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "32-bit registers leave the byte offset undecoded, and the slave starts on psel with a registered pready, so penable is not read"
+
+# Clock crossings: the APB registers' four-phase handshake with the core half,
+# the core's quiet flag, and the two reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.quiet_release", "u_apb_regs.acknowledge", "u_apb_regs.quiet"]
+reason = "request and release levels from pclk to clk, acknowledge and quiet levels from clk to pclk, each into a two-stage synchronizer (rob_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_word", "u_apb_regs.request_write", "u_apb_regs.request_data"]
+reason = "request fields, held from before the request rises until it falls, taken in clk when the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.answer_data", "u_apb_regs.answer_error"]
+reason = "answer, held by the core half while acknowledge is high, taken in pclk when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset reaches its reset synchronizer and, as the core-running level, a pclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "the APB reset reaches its reset synchronizer"
