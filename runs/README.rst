@@ -284,6 +284,18 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - 2,443 router markers after the last pass
      - 81,340 routed, fillers aside
      - `Top routed in bounded passes <top_routed.rst>`__
+   * - top-18
+     - ``tinsnips_rob``
+     - top-17's route; ECO held back, final database, GDS; ``make signoff`` end to end, both levels' full sign-off
+       (slice SIGNOFF PASS, top SIGNOFF FAIL, 20 passed) and the project's checks; top-18b: structure and crossings
+       again after their entries
+     - -200.1 (sign-off)
+     - -59,070 (sign-off)
+     - -74.1 (SS), -89.8 (TT), -98.9 (FF), sign-off
+     - 89 at global route
+     - 537 shorts (routing), 8 DRC rules, 262 LVS shorts
+     - 81,340 routed, fillers aside
+     - `Top's first full sign-off <top_first_signoff.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,

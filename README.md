@@ -18,8 +18,10 @@ The design is **not signed off**. The RTL is frozen at commit `01dc191`, with on
 `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its south-east corner, has its own
 clock tree, and is detailed-routed (run top-17): seven bounded passes of the router left 2,443 violations, 2,395
 of them in three crowded places (the west edge, slice 2's south edge and the drain corner). On its own extraction
-the routed top misses setup by 200.1 ps and hold by 98.9 ps at FF. Its ECO stage, final database, GDS and full
-sign-off run have not finished yet. `make signoff` has not been run end to end.
+the routed top misses setup by 200.1 ps and hold by 98.9 ps at FF. Its ECO is held back for now (the ECO's router
+misreads the routed database), so the final database and GDS are the routed top's. `make signoff` has run end to
+end (run top-18): the slice's sign-off ends SIGNOFF PASS, the top's SIGNOFF FAIL with 20 checks passed, and each
+of its misses is a row of `signoff/pending` with its figure (`runs/top_first_signoff.rst`).
 
 ## Targets and results
 
@@ -38,16 +40,18 @@ and on SRAM views that exist at the typical corner only.
 | Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -0.3 ps, TNS -0.6 ps, legal and stitched | run top-10 (`make tinsnips_rob-repair`) |
 | Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -97.2 ps, TNS -21.7 ns; hold +9.5 ps (SS), -8.3 ps (FF) after 6,713 hold buffers and legalization | run top-12 (`make tinsnips_rob-cts`), flow estimate |
 | Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | after repair: setup -120.4 ps, TNS -36.3 ns; hold -15.9 ps (SS), -59.7 ps (FF); 89 overflowing edges | run top-16 (`make tinsnips_rob-groute`), flow estimate |
-| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | before the ECO: setup -200.1 ps, TNS -58.1 ns; hold -74.1 ps (SS), -98.9 ps (FF); 418 slew misses | run top-17 (`make tinsnips_rob-route`, the ECO stage's extraction), flow estimate |
+| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | setup -200.1 ps, TNS -59.07 ns (850 endpoints); hold -74.1 ps (SS), -89.8 ps (TT), -98.9 ps (FF); 407 slew misses at SS | run top-18, sign-off (routed top, ECO held back) |
+| Flat timing, both levels | met at SS and FF, both modes | setup -200.1 ps (func, SS); hold -74.1 ps (SS), -98.9 ps (FF) | run top-18, `make flat-timing` |
+| Clock skew at the top's port registers | 55.6 ps (sign-off's limit) | 90.9 ps at SS, 68.5 ps at TT, 63.6 ps at FF | run top-18, sign-off |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 19,026 routed with 2,159 taps | `make rob_slice-synth`, run slice-4 |
 | Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 60,160 synthesized (53,033 without buffers and ties), 65,338 placed, 79,754 after the tree and hold repair | `make tinsnips_rob-synth` (run top-13), runs top-10 and top-12 |
-| SLVT share | at most 32% of cells | 0.6% slice, 8.5% top after the tree | runs slice-4 and top-12 |
+| SLVT share | at most 32% of cells | 1.3% slice (212 of 16,862), 8.4% top (6,793 of 81,340) | run top-18, `make check-targets` |
 | Slice utilization | 52% at RTL freeze | 52.45% at the freeze (run slice-3), 51.66% on the second floorplan (cell and macro area over the 17,374 um2 core) | runs slice-3 and slice-4, sign-off |
 | Outline | 2:1, channels at most 12 um | 580 x 290 um die, 100 x 180 um slices, 10 um channels | floorplan scripts, run top-10 |
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` |
-| Static IR drop | 1% slice, 2% top | 0.51% slice, top not run | run slice-4, sign-off |
-| Power | | 43.5 mW slice | run slice-4, sign-off |
-| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass, 0 router violations; top: 2,443 router violations after seven passes, sign-off not run | run slice-4, sign-off; run top-17 (`make tinsnips_rob-route`) |
+| Static IR drop | 1% slice, 2% top | 0.51% slice; top 2.17% (VDD), 2.18% (VSS), worst over slice 1 | run slice-4, run top-18, sign-off |
+| Power | | 43.5 mW slice, 253.6 mW top | run slice-4, run top-18, sign-off |
+| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass, 0 router violations; top: 2,443 router violations after seven passes, sign-off's routing check 537 shorts, DRC 8 rules failed, LVS 262 shorts, all in three crowded places | run slice-4, sign-off; runs top-17 and top-18 |
 
 ## What is closed and what is open
 
@@ -75,16 +79,22 @@ Closed:
 * The project's own checks run and fail on their bad inputs: the floorplan and scan check (CI), scan shift through
   every chain of both placed levels (`make gatesim-scan-slice gatesim-scan`), the four-state reset simulation of
   the top (`make gatesim-reset`), flat timing and the targets that `signoff` does not judge (`mk/checks.mk`).
+* The top reaches a final database and GDS, and `make signoff` runs end to end (run top-18): the slice's
+  sign-off ends SIGNOFF PASS; scan shift through all 12 chains of the routed top with the routed slice, the reset
+  simulation, the floorplan check and the clock report pass; the target checks pass on the routed levels (keep-out
+  empty of cells and metal, pins on their edges, SLVT 8.4% at the top, IR sum 2.69% against 3%, drain latency 7
+  cycles). The top's own sign-off ends SIGNOFF FAIL, and flat timing fails with the same slacks; each miss is a
+  row of `signoff/pending`. The top's structure and crossings checks failed in that run for want of entries in its
+  configuration, which now has them, and pass (run top-18b).
 
 Open:
 
-* The top's ECO, final database, GDS and `signoff run`. The detailed route of run top-17 is saved with 2,443
-  router violations after seven bounded passes. Its first ECO run was stopped in an unbounded incremental global
-  route, and its second in the same round bounded, since the legalization had moved untouched cells and changed
-  8,662 nets. The ECO now bounds that round like the global route stage and locks unchanged cells, which cut the
-  nets to route again to 3,423. That third run's router then read 44,744 violations after its first pass, 17,250
-  of them M1 spacing, which points at the ECO's placement and is not yet explained; it was still routing when the
-  session ended (`runs/top_routed.rst`). The checks that need a final top have no top figure.
+* The top's ECO. It is held back (`eco_repair 0` in `flow/tinsnips_rob/eco.tcl`), so the final database is the
+  routed one. Run top-17's third ECO run read 44,744 router violations after its first pass; a probe of run top-18
+  ran the router on the unchanged routed top and counted 14,153 by 70% of its first pass, against 2,443 on the
+  routed database, so most of them come from the router reading a routed database back, not from the ECO's edits
+  (`runs/top_first_signoff.rst`). The hold and slew repairs wait on a remedy: hold repair at global route with a
+  margin for extraction, or an ECO route that leaves untouched nets alone.
 * The router's violations lie where cells or nets are crowded: `u_comp_in` against the west pins (10 um bins at
   73 to 82% cell area), the return bus's taps at slice 2's south edge (where global routing overflows), and the
   output queue in the drain corner (bins at 97 to 102%). The fix is in the top's placement, not in the router.
@@ -95,11 +105,17 @@ Open:
   on the capture side. Closing it lies in that branch of the tree. The global route and ECO stages have no setup
   repair, because `repair_timing -max_iterations` bounds only the first of its phases and the second made WNS worse
   (runs top-13 and top-14).
-* The top's hold: -98.9 ps at FF on the routed top's extraction, which the ECO stage repairs (1,039 buffers in the
-  stopped first run).
+* The top's hold: -98.9 ps at FF (486 endpoints, scan shift paths in `u_alloc`) and 407 slew misses at SS, which
+  the held-back ECO repairs (1,039 hold and 336 slew buffers in run top-17's runs).
+* The top's clocks: port register skew 90.9 ps at SS against 55.6 ps, and clock slew up to 103.4 ps at TT on 12
+  pins (run top-18, sign-off), from the same branch of the tree as the setup miss.
+* The top's static IR drop: 2.17% (VDD) and 2.18% (VSS) against 2%, worst over slice 1 at the die's centre, with
+  the supply fed from the M7 pins at the edges (run top-18).
+* The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's record check), until a top layout is kept.
 * The 89 overflowing edges at global route, at the return bus's taps on slice 2's south edge.
-* Flat timing and the target checks on routed databases, which need both levels' full sign-off runs, and
-  `make signoff` from a clean checkout.
+* Not run: `make signoff` from an empty build folder. Run top-18 ran it on a clean checkout of `d97d1dc` with the
+  earlier runs' build folder, whose stages were all kept; from an empty folder the slice takes about an hour and
+  the top about seven (run top-17's route stage alone took 2.8 hours).
 * The top's size: 53,033 logic cells (60,160 with buffers and ties, run top-13) against a ceiling of 54,000 (1.5 times the `cells` setting of 36,000). The sign-off size check passes.
 
 ## Tools
@@ -129,7 +145,7 @@ must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 | `make rob_slice-abstract-cts` | the same views from the slice after its clock tree, which the top is built against |
 | `make tinsnips_rob-repair` | the top on the slice's views, placed, stitched and repaired |
 | `make tinsnips_rob-gds` | the top's clock tree, routing, ECO, final database and GDS, on the routed slice's views |
-| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan and reset simulations on the routed netlists, flat timing, target checks, clock report) |
+| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, flat timing, target checks, clock report), with the first two beside the slice's sign-off and the last three after the top's |
 | `make clock-report` | insertion delay and skew at the port registers of each routed level, per corner, one session a corner (`clock-report-bad` for its bad inputs) |
 | `make gatesim-scan gatesim-reset` | scan shift and four-state reset simulations, with `gatesim-bad` for their bad inputs |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
