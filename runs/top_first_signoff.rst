@@ -27,8 +27,23 @@ Why the ECO's router reads so many violations
 
 A probe ran the router on the unchanged routed top, fillers removed as the ECO removes them, with no net changed
 (``detailed_route -droute_end_iter 1`` on ``route.odb``, 6 threads, outside the flow). Its first pass, which keeps
-every routed net as it is (the router's incremental passes), counted 1,776 violations at 10% of the die, 2,602 at
-20%, 7,445 at 30% and 14,153 at 70%, where the routed database ended with 2,443 in all. It also stopped once on
+every routed net as it is (the router's incremental passes), counted 1,776 violations at 10% of its workers, 2,602 at
+20%, 7,445 at 30% and 20,178 at the end of the pass, where the routed database ended with 2,443 in all. By kind
+and layer (the router's own table):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    105      0     58      0      6      0      2
+   EOL                  0     66      0     86      0     51      0     27      0      3      0
+   Metal Spacing    15236   2573      0    184      0     46      0     24      0      4      0
+   Recheck              0     25      0     10      0      0      0      0      0      0      0
+   Short                0    208     26    222      5    118      4     42      2     10      0
+   eolKeepOut           0    279      0    286      0    326      0    123      0     21      0
+
+Above M2 the table is close to the routed database's last one (run top-17: M3 spacing 184 against 217, cut
+spacing equal, shorts within 10 a layer); the 15,236 M1 and about 2,470 more M2 spacing markers are new, and no
+net was routed again. It also stopped once on
 the same pin as the ECO (DRT-1231, ``u_link/g_memory[2].u_queue.entry_address[105]$_DFF_P_/SI``, whose nets all had
 wires; their wires were destroyed for the probe's second try, as the ECO does). Most of the ECO run's 44,744 are
 therefore the router's own reading of a routed database read back, not the ECO's edits. The remedy is not yet

@@ -91,8 +91,8 @@ Open:
 
 * The top's ECO. It is held back (`eco_repair 0` in `flow/tinsnips_rob/eco.tcl`), so the final database is the
   routed one. Run top-17's third ECO run read 44,744 router violations after its first pass; a probe of run top-18
-  ran the router on the unchanged routed top and counted 14,153 by 70% of its first pass, against 2,443 on the
-  routed database, so most of them come from the router reading a routed database back, not from the ECO's edits
+  ran the router on the unchanged routed top and counted 20,178 after its first pass (15,236 of them M1 spacing),
+  against 2,443 on the routed database, so most of them come from the router reading a routed database back, not from the ECO's edits
   (`runs/top_first_signoff.rst`). The hold and slew repairs wait on a remedy: hold repair at global route with a
   margin for extraction, or an ECO route that leaves untouched nets alone.
 * The router's violations lie where cells or nets are crowded: `u_comp_in` against the west pins (10 um bins at
