@@ -43,7 +43,11 @@ and layer (the router's own table):
 
 Above M2 the table is close to the routed database's last one (run top-17: M3 spacing 184 against 217, cut
 spacing equal, shorts within 10 a layer); the 15,236 M1 and about 2,470 more M2 spacing markers are new, and no
-net was routed again. It also stopped once on
+net was routed again. The probe's report after its second pass (``-droute_end_iter 1``, 80 minutes in all) lists
+8,451 M1 spacing markers; 7,661 of them pair a cell's pin with a clock net and 472 two nets, and the clock nets are
+the outputs of the split clock gates (``u_drain_out/g_entry[*].entry_clock_copy*``, ``u_comp_in/*_clock_copy*``,
+550 to 690 markers each). Why the router reads clock nets' vias at the flops' clock pins differently once the
+database is read back is not yet known; the next step is a probe of those nets' routing rules and access points. It also stopped once on
 the same pin as the ECO (DRT-1231, ``u_link/g_memory[2].u_queue.entry_address[105]$_DFF_P_/SI``, whose nets all had
 wires; their wires were destroyed for the probe's second try, as the ECO does). Most of the ECO run's 44,744 are
 therefore the router's own reading of a routed database read back, not the ECO's edits. The remedy is not yet
