@@ -17,10 +17,188 @@ set gate_cluster_size $cts_cluster_size
 # moves within a minute, so setup is repaired at global route.
 set setup_repair_args {}
 
-# Gates and registers on one tree, without the slices' insertion delay
+# Gates and registers on the trunks' trees (below), without the slices'
+# insertion delay. The tree builder builds one tree below each trunk and one
+# for pclk; a gate's own net gets none, since each gate drives one register
+# cluster itself (collapse_gate_trees).
 rename clock_tree_synthesis stock_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
-  stock_clock_tree_synthesis {*}$args -no_insertion_delay
+  global trunk_nets
+  set block [ord::get_db_block]
+  set nets [concat $trunk_nets [[[$block findBTerm pclk] getNet] getName]]
+  stock_clock_tree_synthesis {*}$args -no_insertion_delay -clk_nets $nets
+}
+
+# Trunks. The registers on clk stand in three places: north of the slices
+# (5,247 registers and 66 gates in run top-17's placement), in the west column
+# beside the completion pins (540 and one gate) and in the east column with the
+# drain port (52 and 9 gates). One tree over the whole die put branch points
+# south of the slices whose leaves stand north of them: in run top-17 the
+# repeater wire6768 at (222.6, 47.5) um drove wire6767 at (219.6, 232.2) um
+# across slice 1, a stage of 191.8 ps, and its leaves in u_alloc came 100 ps
+# after their neighbours (setup -200.1 ps, hold -98.9 ps at FF). Here each
+# place gets a trunk buffer at its registers' centre, reached from the clock
+# port by repeaters along the north band and down its column, and the tree
+# builder builds each place's tree inside it. The trunks are then brought to
+# one arrival by delay buffers ahead of the earlier ones.
+set trunk_step 80.0
+set trunk_nets {}
+
+proc slice_band {} {
+  set boxes [slice_boxes]
+  return [list \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+}
+
+# North of the slices, or the west or east column; the band south of the
+# slices goes to the nearer column
+proc trunk_side {x y band} {
+  lassign $band west south east north
+  if {$y >= $north} {
+    return north
+  }
+  if {$x < $west} {
+    return west
+  }
+  if {$x > $east} {
+    return east
+  }
+  return [expr {$x < ($west + $east) / 2 ? "west" : "east"}]
+}
+
+# Repeaters along a path of straight runs through the given points, one each
+# step and the last at the path's end; returns the last one's output net
+proc trunk_chain {name input points} {
+  global trunk_step
+  set step [ord::microns_to_dbu $trunk_step]
+  set places {}
+  set walked 0
+  set next $step
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$next < $walked + $length} {
+      set along [expr {$next - $walked}]
+      lappend places [list [expr {$x0 + ($x1 - $x0) * $along / $length}] \
+        [expr {$y0 + ($y1 - $y0) * $along / $length}]]
+      incr next $step
+    }
+    incr walked $length
+  }
+  lappend places [lindex $points end]
+  set net $input
+  set index 0
+  foreach place $places {
+    lassign $place x y
+    set stage [expr {$index == [llength $places] - 1 ? $name : "${name}_repeater$index"}]
+    set net [place_buffer $stage $x $y $net]
+    incr index
+  }
+  return $net
+}
+
+proc build_trunks {} {
+  global trunk_nets
+  set block [ord::get_db_block]
+  set root [$block findNet clk]
+  set port [lindex [$root getBTerms] 0]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set band [slice_band]
+  lassign $band west south east north
+  set sides {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sides [trunk_side $x $y $band] [list $iterm $x $y]
+  }
+  # One root buffer at the port drives the three chains: fed straight from the
+  # port, whose driver is a BUFx2 in the constraints, the port's net took
+  # 139 to 162 ps with a 327 ps slew at SS in a trial
+  set trunk_root [place_buffer clktrunk_root $port_x $port_y $root]
+  # Repeaters run 10 um inside the north edge, clear of the port's own cells
+  set lane_y [expr {$port_y - [ord::microns_to_dbu 10.0]}]
+  dict for {side sinks} $sides {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    # West and east trunks are reached down the column beside the slices
+    set path [list [list $port_x $lane_y]]
+    set margin [ord::microns_to_dbu 5.0]
+    switch $side {
+      west { lappend path [list [expr {$west - $margin}] $lane_y] [list [expr {$west - $margin}] $y] }
+      east { lappend path [list [expr {$east + $margin}] $lane_y] [list [expr {$east + $margin}] $y] }
+      north { lappend path [list $x $lane_y] }
+    }
+    lappend path [list $x $y]
+    set net [trunk_chain clktrunk_$side $trunk_root $path]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend trunk_nets [$net getName]
+    puts [format "cts: trunk %s at (%.1f, %.1f) um with %d sinks" $side \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks]]
+  }
+}
+
+# Mean arrival at the registers below a trunk
+proc trunk_arrival {net} {
+  set sum 0.0
+  set count 0
+  foreach entry [tree_nets $net] {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set sum [expr {$sum + [sink_arrival $iterm]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Delay buffers ahead of each trunk but the latest. The first buffer measures
+# what one adds (BUFx4 ahead of a trunk took 26 ps at SS in a trial, not the
+# 16 ps of one ahead of a macro pin), and the rest are counted from it, so that
+# a trunk stops within 8 ps short of the latest.
+proc equalize_trunks {} {
+  global trunk_nets
+  set block [ord::get_db_block]
+  set trunks {}
+  foreach name $trunk_nets {
+    dict set trunks $name [trunk_arrival [$block findNet $name]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $trunks]]
+  dict for {name arrival} $trunks {
+    set buffer [[[$block findNet $name] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set start $arrival
+    set added 0
+    while {$target - $arrival >= 8.0 && $added < 40} {
+      set stages [expr {$added ? int(($target - $arrival) * $added / ($arrival - $start)) : 1}]
+      if {$stages < 1} break
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        incr added
+        set delay "[$buffer getName]_delay$added"
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$input getNet] getName] \
+          -load_pins [get_pins [pin_name $input]] -buffer_name $delay -net_name ${delay}_net
+      }
+      estimate_parasitics -placement
+      set arrival [trunk_arrival [$block findNet $name]]
+      if {$arrival <= $start} break
+    }
+    puts [format "cts: trunk %s from %.1f to %.1f ps against %.1f, %d delay buffers" \
+      [$buffer getName] $start $arrival $target $added]
+  }
 }
 
 # Sinks of a net split into groups of at most size, halving along the longer
@@ -201,6 +379,7 @@ proc before_clock_tree {} {
     }
   }
   puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+  build_trunks
 }
 
 # Nets of the buffer tree below a root, with the buffer that drives each. Gate
@@ -516,6 +695,7 @@ proc after_clock_tree {} {
   collapse_gate_trees
   lift_off_slices
   estimate_parasitics -placement
+  equalize_trunks
   balance_leaves [$block findNet clk]
   set registers [register_arrival clk]
   set insertion [slice_insertion_delay]

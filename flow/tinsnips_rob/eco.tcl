@@ -11,10 +11,19 @@ set eco_end_iterations 4
 # and without -allow_congestion the overflow that it leaves would stop it.
 set eco_global_route_args {-congestion_iterations 30 -allow_congestion -verbose}
 
-# The top keeps its routed database for now. Run top-17's third ECO run
-# (1,375 slew and hold buffers, 3,423 nets routed again) read 44,744 router
-# violations after its first pass, 17,250 of them M1 spacing against the routed
-# database's one, before the cause was found; the first full sign-off run of
-# the top reads the routed database, and its hold and slew misses stand in
-# sign-off's pending list.
-set eco_repair 0
+# The clock nets' non-default rules (double spacing) go before the ECO's
+# router reads the routed top. With them, the router's first pass on run
+# top-17's unchanged routed top counted 20,178 violations, 15,236 of them M1
+# spacing between the flops' pins and the split clock gates' nets, where the
+# routed database had 2,443 in all; with every rule dropped the same pass
+# counted 2,325, one of them M1 spacing (run top-19a). The clock wires keep the
+# spacing that they were routed with; only wires that the ECO routes anew may
+# come to the default spacing beside them.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr dropped
+  }
+}
+puts "eco: non-default rules taken off $dropped nets"

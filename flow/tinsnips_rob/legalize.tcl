@@ -102,6 +102,19 @@ proc cell_wiring {inst x y boxes} {
   return $total
 }
 
+# The clock tree's own cells stay where the tree stage put them: moved to a
+# band after the trunks had been brought to one arrival, the west trunk and
+# its last two repeaters went from the west column to the north band in a
+# trial, and registers below them arrived 60 ps earlier than when balanced.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc lift_off_slices {} {
   set block [ord::get_db_block]
   set boxes [slice_boxes]
@@ -117,6 +130,7 @@ proc lift_off_slices {} {
       if {[[$inst getMaster] getType] ne "CORE"} continue
       if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
       if {[$inst getGroup] ne "NULL"} continue
+      if {[drives_clock $inst]} continue
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]

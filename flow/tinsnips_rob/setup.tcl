@@ -166,3 +166,16 @@ if {[info commands detailed_placement] ne "" && [info commands flow_detailed_pla
     flow_detailed_placement {*}$args
   }
 }
+
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# platform's list bars with the other xp sizes (openroad only; synthesis keeps
+# the list). Run top-17's hold repair left 7,910 BUFx2-sized buffers, 2,080 of
+# them four to a completion data input beside its pin and 4,116 on scan shift
+# paths; one delay cell stands for several of them.
+if {[info commands set_dont_use] ne "" && [info commands flow_set_dont_use] eq ""} {
+  rename set_dont_use flow_set_dont_use
+  proc set_dont_use {cells} {
+    flow_set_dont_use $cells
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  }
+}
