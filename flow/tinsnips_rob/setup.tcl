@@ -168,14 +168,23 @@ if {[info commands detailed_placement] ne "" && [info commands flow_detailed_pla
 }
 
 # Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
-# platform's list bars with the other xp sizes (openroad only; synthesis keeps
-# the list). Run top-17's hold repair left 7,910 BUFx2-sized buffers, 2,080 of
-# them four to a completion data input beside its pin and 4,116 on scan shift
-# paths; one delay cell stands for several of them.
-if {[info commands set_dont_use] ne "" && [info commands flow_set_dont_use] eq ""} {
-  rename set_dont_use flow_set_dont_use
-  proc set_dont_use {cells} {
-    flow_set_dont_use $cells
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# platform's list bars with the other xp sizes; every other repair keeps the
+# list (openroad only). Run top-17's hold repair left 7,910 BUFx2-sized
+# buffers, 2,080 of them four to a completion data input beside its pin and
+# 4,116 on scan shift paths; one delay cell stands for several of them. Freed
+# for every command in run top-19f, the cells also became the port buffers
+# (570 inputs and 588 outputs in HB3xp67), and drain_ready's took 156 ps.
+if {[info commands repair_timing] ne "" && [info commands flow_repair_timing] eq ""} {
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    set hold [expr {"-hold" in $args}]
+    if {$hold} {
+      unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    }
+    set code [catch {flow_repair_timing {*}$args} result]
+    if {$hold} {
+      set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    }
+    return -code $code $result
   }
 }
