@@ -296,10 +296,53 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - 537 shorts (routing), 8 DRC rules, 262 LVS shorts
      - 81,340 routed, fillers aside
      - `Top's first full sign-off <top_first_signoff.rst>`__
+   * - top-19a, top-19b
+     - ``tinsnips_rob``
+     - probes on top-17's routed top: the router's first pass with the clock nets' non-default rules taken off;
+       the ECO with them taken off, stopped in its router's third pass
+     - -200.1 (ECO's extraction)
+     - not read
+     - -98.9 (FF), before the ECO's repair
+     - not read
+     - 2,325 after the first pass of an unchanged top (20,178 with the rules); ECO 20,467, then 7,311
+     - not read
+     - `ECO mended, top placed and clocked again <top_trunks.rst>`__
+   * - top-19c to top-19f
+     - ``tinsnips_rob``
+     - trunks, delay cells, M7 at 5.4 um; routability-driven placement (19c to 19e); stopped in the tree or global
+       route
+     - -676.7 at global route before repair (19e), -161.5 after the tree (19f)
+     - not read
+     - not read
+     - 16 (19e)
+     - not routed
+     - not read
+     - `ECO mended, top placed and clocked again <top_trunks.rst>`__
+   * - top-19g
+     - ``tinsnips_rob``
+     - groute (three trunks, delay cells for hold repair alone, M7 at 5.4 um)
+     - -129.7 after the tree, -138.9 at global route
+     - -11,453 after the tree, -33,571 at global route
+     - +15.2 (SS), +4.7 (FF) after the tree; +7.4 (SS), -8.0 (FF) at global route
+     - 190, all at slice 2's south edge
+     - not routed
+     - 75,232 at global route
+     - `ECO mended, top placed and clocked again <top_trunks.rst>`__
+   * - top-19h
+     - ``tinsnips_rob``
+     - cts, trial: clock gates moved up the tree; not kept
+     - -142.2
+     - -10,428
+     - +5.0 (FF)
+     - not routed
+     - not routed
+     - not read
+     - `ECO mended, top placed and clocked again <top_trunks.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,
 ``tinsnips_rob_cts.png`` the top of run top-11 after its clock tree, ``tinsnips_rob_routed.png`` the top of run
-top-17 after detailed routing, and ``tinsnips_rob_routed_markers.png`` the same with the router's 2,443 markers
+top-17 after detailed routing, ``tinsnips_rob_groute.png`` the top of run top-19g at global route, and
+``tinsnips_rob_routed_markers.png`` the top of run top-17 with the router's 2,443 markers
 of its last pass as red squares. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Each is drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the database of the stage named.

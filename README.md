@@ -18,10 +18,17 @@ The design is **not signed off**. The RTL is frozen at commit `01dc191`, with on
 `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its south-east corner, has its own
 clock tree, and is detailed-routed (run top-17): seven bounded passes of the router left 2,443 violations, 2,395
 of them in three crowded places (the west edge, slice 2's south edge and the drain corner). On its own extraction
-the routed top misses setup by 200.1 ps and hold by 98.9 ps at FF. Its ECO is held back for now (the ECO's router
-misreads the routed database), so the final database and GDS are the routed top's. `make signoff` has run end to
-end (run top-18): the slice's sign-off ends SIGNOFF PASS, the top's SIGNOFF FAIL with 20 checks passed, and each
-of its misses is a row of `signoff/pending` with its figure (`runs/top_first_signoff.rst`).
+the routed top misses setup by 200.1 ps and hold by 98.9 ps at FF. Its ECO was held back in that run, so the final
+database and GDS are the routed top's. `make signoff` has run end to end on it (run top-18): the slice's sign-off
+ends SIGNOFF PASS, the top's SIGNOFF FAIL with 20 checks passed, and each of its misses is a row of
+`signoff/pending` with its figure (`runs/top_first_signoff.rst`).
+
+Run top-19 (`runs/top_trunks.rst`) changed the top's flow after that sign-off run, and takes the top to global
+route only: the ECO runs again, with the clock nets' non-default rules taken off before its router reads the
+routed top (they caused the router's flood of violations, run top-19a); the clock tree has three trunks, one per
+group of registers (north of the slices, west column, east column), fed from a root buffer at the port; hold
+repair may use the kit's delay cells; the M7 straps are twice as dense. The top's routed and sign-off figures
+below are run top-17's and top-18's, on the flow before these changes.
 
 ## Targets and results
 
@@ -38,9 +45,9 @@ and on SRAM views that exist at the typical corner only.
 | Setup, `rob_slice` | met at SS, 1111 ps | +38.8 ps at SS, every mode and corner | run slice-4, sign-off |
 | Hold, `rob_slice` | met at SS, TT and FF | +0.9 ps | run slice-4, sign-off |
 | Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -0.3 ps, TNS -0.6 ps, legal and stitched | run top-10 (`make tinsnips_rob-repair`) |
-| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -97.2 ps, TNS -21.7 ns; hold +9.5 ps (SS), -8.3 ps (FF) after 6,713 hold buffers and legalization | run top-12 (`make tinsnips_rob-cts`), flow estimate |
-| Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | after repair: setup -120.4 ps, TNS -36.3 ns; hold -15.9 ps (SS), -59.7 ps (FF); 89 overflowing edges | run top-16 (`make tinsnips_rob-groute`), flow estimate |
-| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | setup -200.1 ps, TNS -59.07 ns (850 endpoints); hold -74.1 ps (SS), -89.8 ps (TT), -98.9 ps (FF); 407 slew misses at SS | run top-18, sign-off (routed top, ECO held back) |
+| Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -129.7 ps, TNS -11.5 ns; hold +15.2 ps (SS), +4.7 ps (FF) after 2,401 hold buffers (delay cells) and legalization | run top-19g (`make tinsnips_rob-cts`), flow estimate |
+| Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | after repair: setup -138.9 ps, TNS -33.6 ns; hold +7.4 ps (SS), -8.0 ps (FF); total overflow 190, all at slice 2's south edge | run top-19g (`make tinsnips_rob-groute`), flow estimate |
+| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | setup -200.1 ps, TNS -59.07 ns (850 endpoints); hold -74.1 ps (SS), -89.8 ps (TT), -98.9 ps (FF); 407 slew misses at SS | run top-18, sign-off (routed top of the flow before run top-19, ECO held back) |
 | Flat timing, both levels | met at SS and FF, both modes | setup -200.1 ps (func, SS); hold -74.1 ps (SS), -98.9 ps (FF) | run top-18, `make flat-timing` |
 | Clock skew at the top's port registers | 55.6 ps (sign-off's limit) | 90.9 ps at SS, 68.5 ps at TT, 63.6 ps at FF | run top-18, sign-off |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 19,026 routed with 2,159 taps | `make rob_slice-synth`, run slice-4 |
@@ -66,10 +73,11 @@ Closed:
 * The slice goes through the whole flow to GDS: clock tree, hold repair at SS and FF, global and detailed route,
   a timing ECO on its own extraction, fill, and views for the top. Its full sign-off run on the second floorplan
   ends SIGNOFF PASS (run slice-4), with no slew misses left.
-* The top's clock tree is designed rather than stock: large clock gates split per register cluster, one tree over
-  registers and gates, delay chains that halve the leaves' spread, and the slices and SRAMs hung at the arrivals
-  that balance them. From the tree on, the drain port's region is released and cells are kept off wires that
-  would cross a slice, so the tree's legalization no longer spreads the output queue (runs top-11 and top-12,
+* The top's clock tree is designed rather than stock: large clock gates split per register cluster, a root buffer
+  at the port feeding three trunks (north of the slices, west column, east column) that each get a tree inside
+  their group and are brought to one arrival (from run top-19), delay chains that halve the leaves' spread, and
+  the slices and SRAMs hung at the arrivals that balance them. From the tree on, the drain port's region is
+  released and cells are kept off wires that would cross a slice, so the tree's legalization no longer spreads the output queue (runs top-11 and top-12,
   `runs/top_tree_legalization.rst`). Scan shift through all 12 chains passed on the top after the tree of run
   top-11, with the routed slice (`scripts/check_scan_shift tinsnips_rob`, 2,089 s), and through both chains of the
   routed slice of run slice-4 (`make gatesim-scan-slice GATESIM_SLICE_DB=build/rob_slice/final.odb`, 1,693 flops
@@ -89,30 +97,33 @@ Closed:
 
 Open:
 
-* The top's ECO. It is held back (`eco_repair 0` in `flow/tinsnips_rob/eco.tcl`), so the final database is the
-  routed one. Run top-17's third ECO run read 44,744 router violations after its first pass; a probe of run top-18
-  ran the router on the unchanged routed top and counted 20,178 after its first pass (15,236 of them M1 spacing),
-  against 2,443 on the routed database, so most of them come from the router reading a routed database back, not from the ECO's edits
-  (`runs/top_first_signoff.rst`). The hold and slew repairs wait on a remedy: hold repair at global route with a
-  margin for extraction, or an ECO route that leaves untouched nets alone.
-* The router's violations lie where cells or nets are crowded: `u_comp_in` against the west pins (10 um bins at
-  73 to 82% cell area), the return bus's taps at slice 2's south edge (where global routing overflows), and the
-  output queue in the drain corner (bins at 97 to 102%). The fix is in the top's placement, not in the router.
-* The top's setup: -200.1 ps and TNS -58.1 ns on the routed top's extraction (run top-17), -120.4 ps at global
-  route (run top-16). The worst paths run inside `u_alloc`, launched 175 to 196 ps after they are captured: the
-  launch side's branch of the tree crosses slice 1 from a level-5 buffer south of the slices to a repeater
-  (`wire6767`, BUFx16f) that drives 15 leaf buffers 30 to 40 um away, and its stage takes 191.8 ps against 91.4 ps
-  on the capture side. Closing it lies in that branch of the tree. The global route and ECO stages have no setup
-  repair, because `repair_timing -max_iterations` bounds only the first of its phases and the second made WNS worse
-  (runs top-13 and top-14).
-* The top's hold: -98.9 ps at FF (486 endpoints, scan shift paths in `u_alloc`) and 407 slew misses at SS, which
-  the held-back ECO repairs (1,039 hold and 336 slew buffers in run top-17's runs).
-* The top's clocks: port register skew 90.9 ps at SS against 55.6 ps, and clock slew up to 103.4 ps at TT on 12
-  pins (run top-18, sign-off), from the same branch of the tree as the setup miss.
-* The top's static IR drop: 2.17% (VDD) and 2.18% (VSS) against 2%, worst over slice 1 at the die's centre, with
-  the supply fed from the M7 pins at the edges (run top-18).
+* The top on run top-19's flow is placed, clocked and globally routed (run top-19g) but not yet detailed-routed;
+  run top-17's route stage took 2.8 hours. Its detailed route, ECO, final database, GDS and sign-off come next.
+* The top's ECO runs again. Its router's flood of violations on a routed database (20,178 after the first pass on
+  the unchanged routed top, 15,236 of them M1 spacing) came from the clock nets' non-default rules, and with them
+  taken off the same pass counted 2,325 (run top-19a). On run top-17's routed top the ECO then added 327 slew and
+  592 hold buffers and rerouted 2,571 nets, and its router counted 20,467 violations after its first pass and
+  7,311 after its second (run top-19b, stopped in its third). Whether its four passes bring a routed top back to
+  the route stage's count is open.
+* Congestion: run top-17's router markers lay in three crowded places. At run top-19g's global route, with hold
+  repair on delay cells, only one overflows: slice 2's south edge (x 300 to 360 um, y 40 to 60 um), where the OR
+  of the four slices' return buses and the return bus's taps stand (total overflow 190 after the stage's repairs,
+  104 of it on M3, 60 on M5 and 19 on M7, against 83 in run top-16).
+* The top's setup on run top-19's tree: -129.7 ps after the tree (TNS -11.5 ns) and -138.9 ps at global route
+  after its repairs (TNS -33.6 ns), against -120.4 ps and -36.3 ns in run top-16 (run top-19g). The worst paths
+  run from the link queues' gated entry registers, whose clock comes a gate's delay after their leaf (604 to 632 ps
+  against a leaf target of 504 ps), to `u_drain_arb`.
+  Moving those gates up the tree (run top-19h) made other branches late and was not kept. The global route and ECO
+  stages have no setup repair, because `repair_timing -max_iterations` bounds only the first of its phases and
+  the second made WNS worse (runs top-13 and top-14).
+* The top's hold and slew on run top-18's routed top: -98.9 ps at FF (486 endpoints) and 407 slew misses at SS,
+  which the ECO now repairs. Run top-19g's tree needed 2,401 hold buffers (delay cells) against 6,713 in run top-12.
+* The top's clocks on run top-18's routed top: port register skew 90.9 ps at SS against 55.6 ps, and clock slew up
+  to 103.4 ps at TT on 12 pins (sign-off). Run top-19g's tree ends with its leaves' mean arrivals between 486.2
+  and 548.9 ps after padding; sign-off's figure waits for the routed top.
+* The top's static IR drop on run top-18's routed top: 2.17% (VDD) and 2.18% (VSS) against 2%, worst over slice 1
+  at the die's centre. Run top-19 doubles the M7 straps (pitch 5.4 um); the drop is not yet measured on them.
 * The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's record check), until a top layout is kept.
-* The 89 overflowing edges at global route, at the return bus's taps on slice 2's south edge.
 * Not run: `make signoff` from an empty build folder. Run top-18 ran it on a clean checkout of `d97d1dc` with the
   earlier runs' build folder, whose stages were all kept; from an empty folder the slice takes about an hour and
   the top about seven (run top-17's route stage alone took 2.8 hours).
