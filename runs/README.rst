@@ -338,6 +338,16 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not routed
      - not read
      - `ECO mended, top placed and clocked again <top_trunks.rst>`__
+   * - top-19i
+     - ``tinsnips_rob``
+     - cts, trial: gated leaves' own registers delayed; not kept
+     - -88.6
+     - -20,370
+     - +0.3 (FF)
+     - not routed
+     - not routed
+     - not read
+     - `ECO mended, top placed and clocked again <top_trunks.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,

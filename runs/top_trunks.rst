@@ -274,6 +274,28 @@ from 651.6 to 701.6 ps, the worst path moved into ``u_comp_in`` (-142.2 ps), and
 buffers. The change is not kept; the gated registers' lateness stays open.
 
 
+Run top-19i: the gated leaves' own registers delayed, not kept
+--------------------------------------------------------------
+
+A second trial in a second build folder on the same repaired placement: on each leaf that clocks both registers
+and clock gates, a chain of BUFx4 (one for each 20 ps of the gap) ahead of the leaf's own registers brought them
+to its gated registers' mean, before the leaves were balanced. The tree stage (1,107 s):
+
+.. code-block:: text
+
+   cts: 42 leaves with clock gates, their own registers delayed by 88 buffers
+   cts: 383 leaf nets from 433.1 to 600.3 ps, target 544.6 ps, 324 padded with 1062 buffers
+   cts: after padding 383 leaf nets from 490.9 to 601.8 ps
+   cts: registers on clk at 559.0 ps mean, slice insertion delay 239.3 ps
+   [INFO RSZ-0032] Inserted 2837 hold buffers.
+   worst slack -88.6 ps, total negative slack -20370.5 ps, worst hold slack 0.3 ps (FF)
+
+The worst path improved (-88.6 ps against -129.7, ``u_link/g_memory[2].u_queue.search_address[2]`` to
+``u_drain_arb/lookup_group[4]``), but the total grew from -11.5 to -20.4 ns, the leaves spread wider (490.9 to
+601.8 ps against 486.2 to 548.9), and the tree took 752 more delay buffers and hold repair 436 more buffers. The
+change is not kept; its result says the gated clusters need balancing in the tree builder's clustering rather
+than chains after it.
+
 Not done
 --------
 

@@ -113,7 +113,8 @@ Open:
   after its repairs (TNS -33.6 ns), against -120.4 ps and -36.3 ns in run top-16 (run top-19g). The worst paths
   run from the link queues' gated entry registers, whose clock comes a gate's delay after their leaf (604 to 632 ps
   against a leaf target of 504 ps), to `u_drain_arb`.
-  Moving those gates up the tree (run top-19h) made other branches late and was not kept. The global route and ECO
+  Moving those gates up the tree (run top-19h) made other branches late, and delaying the gated leaves' own
+  registers (run top-19i) took the worst path to -88.6 ps but the total from -11.5 to -20.4 ns; neither is kept. The global route and ECO
   stages have no setup repair, because `repair_timing -max_iterations` bounds only the first of its phases and
   the second made WNS worse (runs top-13 and top-14).
 * The top's hold and slew on run top-18's routed top: -98.9 ps at FF (486 endpoints) and 407 slew misses at SS,
