@@ -170,11 +170,15 @@ check-floorplan-bad-top: tinsnips_rob-chains
 	@echo "check-floorplan-bad-top: every check failed on the damaged top, as it must"
 
 # Both levels to GDS, their sign-off runs and the project's own checks, the
-# scan and reset simulations on the routed netlists
+# scan and reset simulations on the routed netlists. The slice comes first;
+# scripts/signoff.sh then starts the slice's sign-off and brings the top to GDS
+# beside it (TOP_MAKE_ARGS are passed to that make).
 OWN_CHECKS ?= check-floorplan gatesim flat-timing check-targets clock-report
+SLICE_JOBS ?= 4
 .PHONY: signoff
-signoff: rob_slice-gds tinsnips_rob-gds
-	OWN_CHECKS="$(OWN_CHECKS)" THREADS=$(THREADS) GATESIM_SLICE_DB=build/rob_slice/final.odb \
+signoff: rob_slice-gds rob_slice-abstract rob_slice-abstract-cts
+	OWN_CHECKS="$(OWN_CHECKS)" THREADS=$(THREADS) SLICE_JOBS=$(SLICE_JOBS) \
+	  TOP_MAKE_ARGS="$(TOP_MAKE_ARGS)" GATESIM_SLICE_DB=build/rob_slice/final.odb \
 	  GATESIM_TOP_DB=build/tinsnips_rob/final.odb scripts/signoff.sh
 
 clean:

@@ -2,17 +2,23 @@
 # Sign-off of both levels from their final layouts, then the project's own
 # checks. Every step runs even after a failure; the last line is the tally.
 #
-# Steps that read neither sign-off run (the floorplan check and the gate-level
-# simulations) run beside the slice's sign-off. The top's run follows the
-# slice's, since its check of levels reads the slice's own run, and the checks
-# that read the top's run (flat timing, targets, clock report) follow the top's.
-# OWN_CHECKS names the project's checks; those of them named in AFTER_TOP wait
-# for the top's run.
+# The slice's sign-off needs only the slice, so it starts as soon as make has
+# brought the slice to GDS, and runs beside the top's stages (make
+# tinsnips_rob-gds, called from here). The top's run follows the slice's,
+# since its check of levels reads the slice's own run. Steps that read neither
+# sign-off run (the floorplan check and the gate-level simulations) run beside
+# the top's sign-off, and the checks that read the top's run (flat timing,
+# targets, clock report) follow it. OWN_CHECKS names the project's checks;
+# those of them named in AFTER_TOP wait for the top's run. The slice's run
+# takes SLICE_JOBS jobs, fewer than THREADS, since the top's stages take
+# THREADS cores (14 in its routing stages) beside it.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+slice_jobs=${SLICE_JOBS:-4}
 own_checks=${OWN_CHECKS:-}
 after_top=${AFTER_TOP:-flat-timing check-targets clock-report}
+make_args=${TOP_MAKE_ARGS:-}
 logs=build/signoff/logs
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -53,18 +59,25 @@ for target in $own_checks; do
   fi
 done
 
-# The slice's run, the top's after it, and beside them the checks that read
-# neither run. make gets the same THREADS as the stages were built with, since
-# the stages' hashes include it.
-(
-  step rob_slice signoff run signoff/rob_slice.toml -j "$threads"
-  step tinsnips_rob signoff run signoff/tinsnips_rob.toml -j "$threads"
-) &
-signoff_job=$!
+# The slice's run beside the top's stages; the top's run once both are done.
+# make gets the same THREADS as the stages were built with, since the stages'
+# hashes include it.
+step rob_slice signoff run signoff/rob_slice.toml -j "$slice_jobs" &
+slice_job=$!
+# shellcheck disable=SC2086
+step tinsnips_rob-gds make $make_args tinsnips_rob-gds THREADS="$threads"
+wait $slice_job
+
+top_ran=0
+if [ "$(cut -d' ' -f1 "$logs/tinsnips_rob-gds.status")" = pass ]; then
+  step tinsnips_rob signoff run signoff/tinsnips_rob.toml -j "$threads" &
+  top_job=$!
+  top_ran=1
+fi
 for target in "${early[@]}"; do
   step "$target" make "$target" THREADS="$threads"
 done
-wait $signoff_job
+[ $top_ran = 1 ] && wait $top_job
 
 for target in "${late[@]}"; do
   step "$target" make "$target" THREADS="$threads"
@@ -74,7 +87,7 @@ done
 passed=0
 failed=0
 failures=()
-for name in rob_slice tinsnips_rob "${early[@]}" "${late[@]}"; do
+for name in rob_slice tinsnips_rob-gds tinsnips_rob "${early[@]}" "${late[@]}"; do
   outcome=fail
   [ -f "$logs/$name.status" ] && read -r outcome _ < "$logs/$name.status"
   if [ "$outcome" = pass ]; then

@@ -147,7 +147,7 @@ must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 | `make rob_slice-abstract-cts` | the same views from the slice after its clock tree, which the top is built against |
 | `make tinsnips_rob-repair` | the top on the slice's views, placed, stitched and repaired |
 | `make tinsnips_rob-gds` | the top's clock tree, routing, ECO, final database and GDS, on the routed slice's views |
-| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, flat timing, target checks, clock report), with the first two beside the slice's sign-off and the last three after the top's |
+| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, flat timing, target checks, clock report), the slice's sign-off beside the top's stages (`SLICE_JOBS`, 4 jobs), the first two checks beside the top's sign-off and the last three after it |
 | `make clock-report` | insertion delay and skew at the port registers of each routed level, per corner, one session a corner (`clock-report-bad` for its bad inputs) |
 | `make gatesim-scan gatesim-reset` | scan shift and four-state reset simulations, with `gatesim-bad` for their bad inputs |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
