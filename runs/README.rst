@@ -428,11 +428,21 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not routed
      - 60,952 synthesized, 64,377 after repair, 2,629 hold buffers in the tree stage
      - `Top routed on three trunks <top_route.rst>`__
+   * - top-21
+     - ``tinsnips_rob``
+     - groute, route, ECO, final, GDS (``make tinsnips_rob-gds`` on a clean clone of ``2a2f2f3``), then ``make signoff`` on a clean clone of ``60779d7`` (top SIGNOFF FAIL)
+     - -59.4 (sign-off)
+     - -1,919 (sign-off)
+     - met (sign-off); -16.7 (FF) at global route
+     - 0 at global route
+     - 237 after route, 751 after the ECO; sign-off 12 routing markers (7 shorts), DRC 1, LVS 4 shorts
+     - 74,392 at global route
+     - `Return OR chain routed, make signoff <top_chain_route.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,
 ``tinsnips_rob_cts.png`` the top of run top-11 after its clock tree, ``tinsnips_rob_routed.png`` the top of run
-top-20 after its ECO, ``tinsnips_rob_groute.png`` the top of run top-19g at global route, and
-``tinsnips_rob_routed_markers.png`` the top of run top-20 with the ECO router's 102 markers
+top-21 after its ECO, ``tinsnips_rob_groute.png`` the top of run top-19g at global route, and
+``tinsnips_rob_routed_markers.png`` the top of run top-21 with the ECO router's 751 markers
 of its last pass as red squares. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Each is drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the database of the stage named.

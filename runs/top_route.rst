@@ -35,7 +35,7 @@ from 4 to 12 (``flow/tinsnips_rob/eco.tcl``). Its 13 passes in 3,377 s:
 
 All 102 left lie at slice 2's south edge (75 in x 320 to 340 um). The final report (``final.txt``) reads setup
 -137.5 ps, TNS -34.9 ns, hold +12.5 ps (SS) and +0.4 ps (FF). Final 254 s, GDS 38 s.
-``tinsnips_rob_routed_markers.png`` shows the markers.
+``tinsnips_rob_routed_markers.png`` showed the markers then; it now shows run top-21's.
 
 Sign-off
 --------

@@ -90,7 +90,7 @@ A count of the marker centres of ``route_drc.rpt`` puts 2,395 of the 2,443 marke
 
 After the second pass the same three rectangles held 11,414 of 23,333 markers and the band north of the slices
 (y 220 to 290 um) 9,786; that band held 42 after the last pass. The picture ``tinsnips_rob_routed_markers.png``
-draws each marker of the last pass as a red square over the routed cells.
+drew each marker of the last pass as a red square over the routed cells; it now shows run top-21.
 
 Each place is a placement matter: the first and third have more cell and pin area per um2 than the router can
 reach on M2 and M3, and the second more nets than its edges carry. They are left for the next placement of the top

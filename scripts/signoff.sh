@@ -38,11 +38,32 @@ step() {
   report "$name"
 }
 
+# A sign-off run passes only with SIGNOFF PASS as its verdict. SIGNOFF OPEN
+# exits 0 but signs nothing off, so it is tallied as "open", which counts as a
+# failure.
+signoff_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q '^SIGNOFF PASS ' "$logs/$name.log"; then
+    echo "pass $((SECONDS - start))" > "$logs/$name.status"
+  elif [ $status -eq 0 ]; then
+    echo "open $((SECONDS - start))" > "$logs/$name.status"
+  else
+    echo "fail $((SECONDS - start))" > "$logs/$name.status"
+  fi
+  report "$name"
+}
+
 report() {
   local name=$1
   read -r outcome seconds < "$logs/$name.status"
   if [ "$outcome" = pass ]; then
     echo "== $name: pass ($seconds s): $(tail -n 1 "$logs/$name.log")"
+  elif [ "$outcome" = open ]; then
+    echo "== $name: OPEN ($seconds s): $(tail -n 1 "$logs/$name.log")"
   else
     echo "== $name: FAIL ($seconds s), last lines of $logs/$name.log:"
     tail -n 15 "$logs/$name.log" | sed 's/^/   | /'
@@ -62,7 +83,7 @@ done
 # The slice's run beside the top's stages; the top's run once both are done.
 # make gets the same THREADS as the stages were built with, since the stages'
 # hashes include it.
-step rob_slice signoff run signoff/rob_slice.toml -j "$slice_jobs" &
+signoff_step rob_slice signoff run signoff/rob_slice.toml -j "$slice_jobs" &
 slice_job=$!
 # shellcheck disable=SC2086
 step tinsnips_rob-gds make $make_args tinsnips_rob-gds THREADS="$threads"
@@ -70,7 +91,7 @@ wait $slice_job
 
 top_ran=0
 if [ "$(cut -d' ' -f1 "$logs/tinsnips_rob-gds.status")" = pass ]; then
-  step tinsnips_rob signoff run signoff/tinsnips_rob.toml -j "$threads" &
+  signoff_step tinsnips_rob signoff run signoff/tinsnips_rob.toml -j "$threads" &
   top_job=$!
   top_ran=1
 fi

@@ -15,25 +15,26 @@ The design is **not signed off**. The RTL is frozen at commit `01dc191`, with tw
 `rob_drain_out`, each for a report: the output queue's entry gates no longer see `drain_ready`, and the OR of the
 four return buses runs one slice at a time along the slices (`rob_or_join`). The data slice
 `rob_slice` is routed on the second floorplan and its full sign-off run ends SIGNOFF PASS with 28 checks passed
-(run slice-5, which rebuilt run slice-4 from an empty build folder with the same figures). The top level
-`tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its south-east corner and a clock tree
-of three trunks from a root buffer at the port. Run top-20 routed it in 63 minutes and repaired it in an ECO (319
-slew and 33 hold buffers), whose router left 102 markers, all at slice 2's south edge, where the OR of the four
-return buses stands. Its sign-off run passes the IR drop (1.52%), hold but for 0.9 ps on one scan input, and
-every logic check; it misses setup by 137.5 ps, port register skew by 18.3 ps, and has 24 slew misses and the
-routing, DRC (10 markers) and LVS (14 shorts) faults at that edge. Each miss is a row of `signoff/pending` with its
-figure (`runs/top_route.rst`).
+(run slice-4, repeated by run slice-5 from an empty build folder and by `make signoff` in run top-21). The top
+level `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held in its south-east corner, a clock
+tree of three trunks from a root buffer at the port, and useful skew after the tree and at global route.
 
-The flow has changed since run top-20 for its two largest misses, and the top is not yet routed on it: the return
-OR chain took the global route's overflow from 190 to 0 (run top-20c), and useful skew after the tree and at
-global route, with setup repaired on the placement to a 40 ps margin and registers on port paths left as the tree
-put them, took setup at global route from -138.9 ps, TNS -33.6 ns (run top-19g) to -58.3 ps, TNS -2.3 ns (run
-top-20f, flow estimate).
+`make signoff` ran end to end on a clean checkout of `60779d7` with the build folder of earlier runs (run top-21,
+`runs/top_chain_route.rst`): every stage of both levels was kept or rebuilt to GDS, the slice's sign-off ended
+SIGNOFF PASS, and the top's ended SIGNOFF OPEN with 23 checks passed, every failure on the pending list. The top
+misses setup by 59.4 ps (150 endpoints, TNS -1.92 ns, inside `u_alloc`), port register skew by 34 ps at SS, the
+clock slew limit on 87 pins at TT, the data slew limit on 2 pins by up to 3.7 ps, and has 12 routing markers
+(7 shorts), 1 DRC marker and 4 LVS shorts, all but one at the output queue's return inputs (x 422 to 425 um,
+y 40 to 42 um). Hold is met at every corner, and IR drop (1.52%), power (249.0 mW), the bench, coverage and the
+mutation check pass. Each miss is a row of `signoff/pending` with its figure. Of the project's own checks, flat
+timing fails with the same setup miss (-60.3 ps); the floorplan check, scan shift and reset simulations on the
+routed netlists, the target checks and the clock report pass.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`), made on the commits that add them.
-Sign-off figures come from `signoff run signoff/rob_slice.toml -j 4 --record` on run slice-4, repeated by run slice-5. Top timing figures
+Sign-off figures come from `signoff run signoff/rob_slice.toml -j 4 --record` on run slice-4, repeated by run slice-5, and for the top from
+`make signoff` in run top-21. Other top timing figures
 are the flow's own estimates (ideal clocks up to placement, the built tree from the tree stage on, global-route
 parasitics at global route), on the slice's views
 and on SRAM views that exist at the typical corner only.
@@ -46,19 +47,19 @@ and on SRAM views that exist at the typical corner only.
 | Hold, `rob_slice` | met at SS, TT and FF | +0.9 ps | run slice-4, sign-off |
 | Setup at SS, `tinsnips_rob` placed | WNS no worse than -55 ps at placement | -0.3 ps, TNS -0.6 ps, legal and stitched | run top-10 (`make tinsnips_rob-repair`) |
 | Setup and hold, `tinsnips_rob` after its tree | met at SS, TT and FF | setup -43.9 ps, TNS -0.21 ns after useful skew; hold +10.7 ps (SS), +5.0 ps (FF) after 2,629 hold buffers | run top-20f (stages run by hand in a second build folder), flow estimate |
-| Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | after repair: setup -58.3 ps, TNS -2.3 ns; hold -7.4 ps (SS), -16.7 ps (FF), left to the ECO; no overflow | run top-20f, flow estimate |
-| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | setup -137.5 ps, TNS -34.71 ns (875 endpoints); hold -0.9 ps at FF on one scan input, met elsewhere; 24 slew misses at SS | run top-20, sign-off |
-| Flat timing, both levels | met at SS and FF, both modes | setup -137.5 ps (func, SS); hold +12.5 ps (SS), +0.4 ps (FF) | run top-20, `make flat-timing` |
-| Clock skew at the top's port registers | 55.6 ps (sign-off's limit) | 73.9 ps at SS (189 of 1,115 registers), within the limit at TT and FF | run top-20, sign-off |
+| Setup and hold, `tinsnips_rob` at global route | met at SS, TT and FF | after repair: setup -58.3 ps, TNS -2.3 ns; hold -7.4 ps (SS), -16.7 ps (FF), left to the ECO; no overflow | runs top-20f and top-21, flow estimate |
+| Setup and hold, `tinsnips_rob` routed | met at SS, TT and FF | setup -59.4 ps, TNS -1.92 ns (150 of 29,220 endpoints); hold met at every corner; 2 slew misses at SS (323.7 ps at most) | run top-21, sign-off |
+| Flat timing, both levels | met at SS and FF, both modes | setup -60.3 ps (func, SS, TNS -2.28 ns); hold +14.4 ps (SS), 0.0 ps (FF), both modes | run top-21, `make flat-timing` in `make signoff` |
+| Clock skew at the top's port registers | 55.6 ps (sign-off's limit) | 89.6 ps at SS (11 of 1,117 registers over), 68.1 ps at TT, 55.6 ps at FF (1 over); clock slew 152.4 ps at TT against 60 ps on 87 pins | run top-21, sign-off |
 | Cells, `rob_slice` | about 23,000 (synthesis may reach 69,000) | 11,963 synthesized (11,461 without buffers and ties), 19,026 routed with 2,159 taps | `make rob_slice-synth`, run slice-4 |
-| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 60,952 synthesized (53,775 without buffers and ties), 64,377 after placement repair; 75,865 routed on the netlist before the return OR chain | `make tinsnips_rob-repair` on commit `a2ae4c0` (run top-21), run top-20 |
-| SLVT share | at most 32% of cells | 1.3% slice (212 of 16,862), 8.4% top (6,793 of 81,340) | run top-18, `make check-targets` |
+| Cells, `tinsnips_rob` | about 18,000 (synthesis may reach 54,000) | 60,952 synthesized (53,775 without buffers and ties), 64,377 after placement repair, 74,392 at global route | run top-21 |
+| SLVT share | at most 32% of cells | 1.3% slice (212 of 16,862), 12.1% top (9,060 of 75,060) | run top-21, `make check-targets` in `make signoff` |
 | Slice utilization | 52% at RTL freeze | 52.45% at the freeze (run slice-3), 51.66% on the second floorplan (cell and macro area over the 17,374 um2 core) | runs slice-3 and slice-4, sign-off |
 | Outline | 2:1, channels at most 12 um | 580 x 290 um die, 100 x 180 um slices, 10 um channels | floorplan scripts, run top-10 |
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` |
-| Static IR drop | 1% slice, 2% top | 0.51% slice; top 1.52% (VDD), 1.49% (VSS) with the M7 straps at 5.4 um | run slice-4, run top-20, sign-off |
-| Power | | 43.5 mW slice, 250.3 mW top | run slice-4, run top-20, sign-off |
-| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass, 0 router violations; top: 102 router violations after the ECO, DRC 10 markers in 4 rules, LVS 14 shorts, all at slice 2's south edge, where sign-off's routing check counts 104 markers | run slice-4, sign-off; run top-20 |
+| Static IR drop | 1% slice, 2% top | 0.51% slice; top 1.52% (VDD), 1.49% (VSS) with the M7 straps at 5.4 um | run slice-4, run top-21, sign-off |
+| Power | | 43.5 mW slice, 249.0 mW top | run slice-4, run top-21, sign-off |
+| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass, 0 router violations; top: the router's own count 237 after route and 751 after the ECO; sign-off's routing check 12 markers (7 shorts), DRC 1 marker, LVS 4 shorts, all but one routing marker at the output queue's return inputs | run slice-4, sign-off; run top-21, sign-off |
 
 ## What is closed and what is open
 
@@ -99,25 +100,36 @@ Closed:
   markers (run top-20). Its sign-off passes the logic checks (lock, size, design, structure, equiv, crossings,
   gatesim, rtl) and placement, grid, power, parasitics, corners, constrained, exceptions, sdc, macros and levels;
   its static IR drop is 1.52% against 2%. Scan shift through all 12 chains and the reset simulation pass on it.
+* The return OR as a chain along the slices and useful skew (run top-21): no overflow at global route, 237 router
+  markers after the route stage (run top-20: 1,365) and none left at slice 2's south edge; setup at sign-off
+  -59.4 ps (run top-20: -137.5 ps), hold met at every corner, 2 slew misses (run top-20: 24).
+* `make signoff` runs end to end on a clean checkout (run top-21, commit `60779d7`), with the slice's sign-off
+  beside the top's stages: slice SIGNOFF PASS (28 passed), top SIGNOFF OPEN (23 passed, the rest pending), and
+  the project's checks after them, all but flat timing passing.
 
 Open:
 
-* Routing at slice 2's south edge: the 102 router markers left after run top-20's ECO, sign-off's 10 DRC markers
-  and 14 LVS shorts all lie where 512 four-input ORs of the return buses stood together (x 300 to 360 um,
-  y 40 to 60 um). The ECO's router went from 12,454 markers to 102 in 13 passes and was still falling.
-* The top's setup: -137.5 ps at SS on run top-20's routed top (TNS -34.7 ns), from the link queues' gated entry
-  registers, whose clock comes a gate's delay after their leaf, to `u_drain_arb`. The global route and ECO
-  stages have no setup repair, because `repair_timing -max_iterations` bounds only the first of its phases and
-  the second made WNS worse (runs top-13 and top-14).
-* The top's clocks: port register skew 73.9 ps at SS against 55.6 ps (189 of 1,115 registers, early ones near the
-  clock port and the late gated link queue registers), and clock slew 62.3 ps at TT against 60 ps on 8 pins of
-  `u_drain_out` (run top-20, sign-off).
-* The top's slew: 24 pins over 320 ps at SS after the ECO's slew repair, worst the slices' clock buffer
-  `clkslice_pair0` (364.8 ps), and a hold miss of 0.9 ps at FF on `scan_in[0]` into slice 0 (run top-20).
-* The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's record check), until a top layout is kept.
-* Not run: `make signoff` from an empty build folder. Run top-18 ran it on a clean checkout of `d97d1dc` with the
-  earlier runs' build folder, whose stages were all kept; from an empty folder the slice takes about an hour and
-  the top about seven (run top-17's route stage alone took 2.8 hours).
+* The top's routing at the output queue's return inputs: sign-off's routing check counts 12 markers (7 shorts), 11
+  of them at x 422 to 425 um, y 40 to 42 um, where the route stage left 100 of its 237; DRC has 1 marker and LVS 4
+  shorts there (run top-21).
+* The ECO's hold buffers: the ECO of run top-21 put 51 hold buffers beside the completion input's pins, where the
+  earlier stages' hold buffers already stood, and its router ended at 751 markers from the route stage's 237, 175
+  of them in that pin strip. Sign-off's routing check counted none of its
+  markers there. Hold at the completion inputs is to be mended before routing.
+* The top's setup: -59.4 ps at SS (150 endpoints, TNS -1.92 ns), inside `u_alloc` from `tag_room` to `tag_room`
+  (1,041 ps of logic with two buffers of fanout ten, and a launch clock that the skew step delayed by 42 ps for
+  another path). The global route and ECO stages have no setup repair, because `repair_timing -max_iterations`
+  bounds only the first of its phases and the second made WNS worse (runs top-13 and top-14).
+* The top's clocks: port register skew 89.6 ps at SS against 55.6 ps (11 of 1,117 registers, worst the early
+  `u_drain_out/read_select[6]`), and clock slew 152.4 ps at TT against 60 ps on 87 pins, worst
+  `u_alloc/alloc_rsp_tag[4]` (run top-21, sign-off); run top-20 had 73.9 ps and 62.3 ps on 8 pins. Which of the
+  skew step's buffers drive the slow clock pins has not been read yet.
+* The top's slew: 2 pins over 320 ps at SS in `u_comp_in` (323.7 ps at most, run top-21).
+* The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's record check): `make signoff` runs
+  without `--record`, and the top still misses routing, DRC and LVS.
+* Not run: `make signoff` from an empty build folder. Runs top-18 and top-21 ran it on clean checkouts with the
+  earlier runs' build folder; from an empty folder the slice takes about an hour and the top about four (run
+  top-21's stages: tree 12 minutes, global route 16, route 64, ECO 60, at 8 and 14 threads).
 * The top's size: 53,775 logic cells (60,952 with buffers and ties, `make tinsnips_rob-synth` on commit `a2ae4c0`, with the return OR's 1,536 two-input joins) against a ceiling of 54,000 (1.5 times the `cells` setting of 36,000). The sign-off size check passes on that netlist (`signoff run --only size`).
 
 ## Tools
@@ -147,7 +159,7 @@ must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 | `make rob_slice-abstract-cts` | the same views from the slice after its clock tree, which the top is built against |
 | `make tinsnips_rob-repair` | the top on the slice's views, placed, stitched and repaired |
 | `make tinsnips_rob-gds` | the top's clock tree, routing, ECO, final database and GDS, on the routed slice's views |
-| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, flat timing, target checks, clock report), the slice's sign-off beside the top's stages (`SLICE_JOBS`, 4 jobs), the first two checks beside the top's sign-off and the last three after it |
+| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, flat timing, target checks, clock report), the slice's sign-off beside the top's stages (`SLICE_JOBS`, 4 jobs), the first two checks beside the top's sign-off and the last three after it; a sign-off run counts as passed only on SIGNOFF PASS |
 | `make clock-report` | insertion delay and skew at the port registers of each routed level, per corner, one session a corner (`clock-report-bad` for its bad inputs) |
 | `make gatesim-scan gatesim-reset` | scan shift and four-state reset simulations, with `gatesim-bad` for their bad inputs |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
