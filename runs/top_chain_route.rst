@@ -179,7 +179,12 @@ Not done
 
 * The ECO's hold buffers at the completion input's pins and the route stage's markers at the output queue and in
   the north band: not addressed in this run.
-* The clock slew at TT rose from 8 pins (run top-20) to 87; which buffers drive those pins was not read.
+* The clock slew at TT rose from 8 pins (run top-20) to 87. Only the worst pin's leaf was read (``read_db`` on
+  the tree, global route, route and final databases): ``clknet_leaf_264_clktrunk_north_net``, driven by a BUFx8
+  at (120.5, 236.8) um, has 20 loads from x 1.2 to 174.7 um, four of them port registers at the west edge
+  (``u_alloc/alloc_rsp_tag[4]``, ``[5]``, ``u_comp_in/port_beat[1]``, ``table_read_tag[5]``). The leaf has that
+  span already in the tree stage's database; which step of the tree stage made it was not found, and the other
+  86 pins were not read.
 * ``make signoff`` was not run from an empty build folder.
 
 Sign-off's worst setup path (``timing/func/SS/setup.rpt``), data part:

@@ -122,8 +122,9 @@ Open:
   bounds only the first of its phases and the second made WNS worse (runs top-13 and top-14).
 * The top's clocks: port register skew 89.6 ps at SS against 55.6 ps (11 of 1,117 registers, worst the early
   `u_drain_out/read_select[6]`), and clock slew 152.4 ps at TT against 60 ps on 87 pins, worst
-  `u_alloc/alloc_rsp_tag[4]` (run top-21, sign-off); run top-20 had 73.9 ps and 62.3 ps on 8 pins. Which of the
-  skew step's buffers drive the slow clock pins has not been read yet.
+  `u_alloc/alloc_rsp_tag[4]` (run top-21, sign-off); run top-20 had 73.9 ps and 62.3 ps on 8 pins. The worst pin's leaf
+  spans 173 um (a BUFx8 at x 120.5 um driving four port registers at the west edge) from the tree stage on; the
+  step that made it and the other 86 pins have not been read yet.
 * The top's slew: 2 pins over 320 ps at SS in `u_comp_in` (323.7 ps at most, run top-21).
 * The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's record check): `make signoff` runs
   without `--record`, and the top still misses routing, DRC and LVS.
