@@ -20,7 +20,9 @@ level `tinsnips_rob` is placed on a 580 x 290 um die with the output queue held 
 tree of three trunks from a root buffer at the port, and useful skew after the tree and at global route.
 
 `make signoff` ran end to end on a clean checkout of `60779d7` with the build folder of earlier runs (run top-21,
-`runs/top_chain_route.rst`): every stage of both levels was kept or rebuilt to GDS, the slice's sign-off ended
+`runs/top_chain_route.rst`): it found every stage of both levels current and kept it (the top's stages from global
+route to GDS had been built beside it by `make tinsnips_rob-gds` on a clean checkout of `2a2f2f3`, whose flow
+files are the same), ran the slice's sign-off beside them, and then the top's; the slice's sign-off ended
 SIGNOFF PASS, and the top's ended SIGNOFF OPEN with 23 checks passed, every failure on the pending list. The top
 misses setup by 59.4 ps (150 endpoints, TNS -1.92 ns, inside `u_alloc`), port register skew by 34 ps at SS, the
 clock slew limit on 87 pins at TT, the data slew limit on 2 pins by up to 3.7 ps, and has 12 routing markers
