@@ -183,8 +183,10 @@ Not done
   the tree, global route, route and final databases): ``clknet_leaf_264_clktrunk_north_net``, driven by a BUFx8
   at (120.5, 236.8) um, has 20 loads from x 1.2 to 174.7 um, four of them port registers at the west edge
   (``u_alloc/alloc_rsp_tag[4]``, ``[5]``, ``u_comp_in/port_beat[1]``, ``table_read_tag[5]``). The leaf has that
-  span already in the tree stage's database; which step of the tree stage made it was not found, and the other
-  86 pins were not read.
+  span already in the tree stage's database. Read in ``flow/tinsnips_rob/cts.tcl``: the trunk split sends every
+  sink north of the slice band to the north trunk, the north-west corner's port registers too (``trunk_side``),
+  and the tree builder then hung these four on a leaf whose other loads lie at x 59.7 to 174.7 um. That this
+  is the cause of the other 86 pins was not checked, and no change was tried.
 * ``make signoff`` was not run from an empty build folder.
 
 Sign-off's worst setup path (``timing/func/SS/setup.rpt``), data part:
