@@ -438,6 +438,16 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - 237 after route, 751 after the ECO; sign-off 12 routing markers (7 shorts), DRC 1, LVS 4 shorts
      - 74,392 at global route
      - `Return OR chain routed, make signoff <top_chain_route.rst>`__
+   * - top-21a
+     - ``tinsnips_rob``
+     - cts, trial: north-west and north-east corners' sinks on the side trunks; not kept
+     - -60.7
+     - -364
+     - +4.6 (FF)
+     - not routed
+     - not routed
+     - not read
+     - `Return OR chain routed, make signoff <top_chain_route.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,

@@ -174,6 +174,25 @@ Clock report at SS (rising arrival at the clock pins, ps): top port registers 34
 13,121 registers 346.4 to 576.9 (mean 436.0), the slices' clock pins 219.0 to 240.2 plus their own insertion of
 197.1 to 281.5, the top's SRAMs 433.8 to 473.8.
 
+Trial top-21a: the north-west corner on the west trunk
+--------------------------------------------------------
+
+``trunk_side`` in ``flow/tinsnips_rob/cts.tcl`` changed so that a sink north of the slice band but west (east) of
+it goes to the west (east) trunk; the tree stage run by hand on run top-21's repaired placement (8 threads, a
+second build folder). Not kept: the change is not committed.
+
+.. code-block:: text
+
+   run top-21:  cts: trunk west at (8.6, 106.4) um with 620 sinks      north 5309 sinks
+   trial 21a:   cts: trunk west at (8.5, 107.7) um with 626 sinks      north 5303 sinks
+
+Clock nets with register loads whose pins span more than 80 um (x plus y, ``read_db`` on the tree stage's
+database): 9 of 347 in run top-21 (worst ``clknet_leaf_264``, 181.3 um), 4 of 356 in the trial (worst 113.5 um,
+``clknet_leaf_265``, 3 registers). Setup after the tree -60.7 ps, TNS -0.36 ns (run top-21: -43.9 ps, -0.21 ns),
+hold +4.6 ps (FF). The trial moved six sinks and shortened the longest leaves, but its setup after the tree was
+17 ps worse; whether that comes from the change or from the tree builder's new clustering was not read, and the
+trial was not taken to global route, so its clock slew at sign-off is unknown.
+
 Not done
 --------
 

@@ -127,7 +127,8 @@ Open:
   `u_alloc/alloc_rsp_tag[4]` (run top-21, sign-off); run top-20 had 73.9 ps and 62.3 ps on 8 pins. The worst pin's leaf
   spans 173 um (a BUFx8 at x 120.5 um driving four port registers at the west edge) from the tree stage on; the
   tree stage's trunk split puts every sink north of the slices, the north-west corner's port registers too, on
-  the north trunk. The other 86 pins have not been read, and no change was tried.
+  the north trunk. Putting those corners' sinks on the side trunks (trial top-21a, not kept) cut the leaves over 80 um from 9 to 4
+  but left setup after the tree 17 ps worse; the other 86 pins have not been read.
 * The top's slew: 2 pins over 320 ps at SS in `u_comp_in` (323.7 ps at most, run top-21).
 * The top's figures are not yet recorded in `runs/signoff.csv` (sign-off's record check): `make signoff` runs
   without `--record`, and the top still misses routing, DRC and LVS.
