@@ -217,10 +217,11 @@ Findings of our own work
      - Our flat timing script covers them.
      - Not yet run.
    * - The protocol models pick the lowest free slot instead of the tag's index, and the pipeline model is cut to
-       one tenant with one-entry queues. It also makes one link write that ``rob_link`` skips (an appended slot at
-       position 2 with no release), whose entry is never read.
+       at most two tenants with queues of one or two entries. It also makes one link write that ``rob_link`` skips
+       (an appended slot at position 2 with no release), whose entry is never read.
      - The plan lists what each model leaves out, in Protocol models.
-     - Open. Neither model has a make target or a recorded run, and no result of them is recorded.
+     - Open for what the models leave out. ``make model`` and ``make model-faults`` pass (*Tinsnips-ROB plan*,
+       Protocol models).
    * - The pipeline protocol model found a duplicate beat one cycle behind the first accepted. With the received
        flag set in the resolve stage, the second copy read the flag before the first had set it, and both were
        written, the second possibly into a slot that had already drained.

@@ -30,9 +30,11 @@ Clocks and resets
      - APB reset, active low, asynchronous assertion. Must be held low for at least 50 ns.
 
 Both resets are asserted asynchronously and released synchronously inside the block. Both clocks must run while
-either reset is held, because the registers behind the synchronizers are reset synchronously. A port never accepts a
-transfer while the logic behind it is in reset: ``alloc_ready`` and ``drain_valid`` are low while the core is in
-reset, completions are dropped, and ``apb_pready`` is low while the APB interface is in reset.
+either reset is held, because the registers behind the synchronizers are reset synchronously. ``pclk`` may be
+stopped while no APB access is in progress. The core runs on, and the quiet period is counted only while ``pclk``
+runs. A port never accepts a transfer while the logic behind it is in reset: ``alloc_ready`` and ``drain_valid``
+are low while the core is in reset, completions are dropped, and ``apb_pready`` is low while the APB interface is
+in reset.
 
 When a reset pin falls, the registers of its domain are reset at the next rising edge of that domain's clock. Up
 to that edge the outputs keep their values, and they take their reset values at it. A transfer at that edge
@@ -61,7 +63,8 @@ Allocation port
      - The block takes a request in every cycle in which ``alloc_valid`` and ``alloc_ready`` are both high.
    * - ``alloc_rsp_valid``
      - out
-     - High for one cycle with the answer to a request, exactly two cycles after the request was taken.
+     - High for one cycle with the answer to a request, exactly two cycles after the request was taken. Low in
+       reset. A request whose answer would fall after a core reset's first edge gets none.
    * - ``alloc_rsp_ok``
      - out
      - The request was granted. Low means refused, and no tag or slot is used.
@@ -151,6 +154,10 @@ request that arrives after the tag was granted again cannot be told from a beat 
 accepted as the new request's data. The quiet period protects against this after a core reset. In normal
 operation the DMA engine must not reuse a tag while a beat for it can still arrive.
 
+Every beat of a granted request must be sent. The block has no timeout, so a missing beat holds its tenant, with
+the tenant's tags and slots, until a core reset, while the other tenants go on. For a host read that fails, the DMA
+engine sends the beats itself, and they drain as good data.
+
 Drain port
 ----------
 
@@ -168,7 +175,7 @@ Drain port
      - The transmit engine takes the beat in every cycle in which ``drain_valid`` and ``drain_ready`` are both high.
    * - ``drain_data[511:0]``
      - out
-     - The beat's data, corrected where a single-bit error was found.
+     - The beat's data, corrected where a single-bit error was found. Undefined while ``drain_valid`` is low.
    * - ``drain_tenant[3:0]``
      - out
      - Tenant of the beat. Zero after a core reset until the first beat.
@@ -182,13 +189,14 @@ Drain port
 
 Beats of one tenant leave in allocation order, beat 0 of each request first. The order between tenants is free.
 The arbiter takes tenants in round robin, but skips a ready tenant in a cycle in which its data slice or its link
-memory is busy, so no tenant waits for ever. A tenant whose next beat has not arrived waits and does not hold up
-the others.
+memory is busy. A ready tenant that is not skipped is granted before any other tenant is granted twice. A tenant
+whose next beat has not arrived waits and does not hold up the others.
 
-The drain runs at one beat per cycle while ``drain_ready`` stays high and there are ready beats. It loses no beat
-when ``drain_ready`` falls, and takes up again at full rate when it rises. The rate of one written and one released
-beat per cycle (460 Gb/s of payload at 900 MHz) holds whenever the write and the release fall in different slices
-of the data store.
+The drain runs at one beat per cycle while ``drain_ready`` stays high and there are ready beats, except in cycles in
+which every ready tenant is skipped (see Requests that meet on one resource). It loses no beat when ``drain_ready``
+falls, and takes up again at full rate when it rises. The rate of one written and one released beat per cycle
+(460 Gb/s of payload at 900 MHz) holds whenever the write and the release fall in different slices of the data
+store.
 
 Latency: when a completion makes the head beat of its tenant ready, the output queue is empty, ``drain_ready`` is
 high and no other tenant is ready, the beat appears on ``drain_valid`` 13 cycles after the completion was sampled
@@ -228,8 +236,9 @@ APB port
      - Error response, valid with ``apb_pready``.
 
 The APB interface follows AMBA APB with wait states and error responses. ``apb_pslverr`` is returned, and a write
-has no effect, for an unmapped address, a write to a read-only register, a value out of range, a refused reserve
-increase, and any access to a core register while the core is in reset. A read with ``apb_pslverr`` returns zero.
+has no effect, for an unmapped address, a write to a read-only register, a value out of range and a refused reserve
+increase. An access to a core register around a core reset can also end with ``apb_pslverr``, as given in Core
+reset. A read with ``apb_pslverr`` returns zero.
 
 Registers
 ---------
@@ -270,7 +279,8 @@ through a handshake between the two clocks.
      - APB
      - 0
      - Bit 0 ``CORE_RESET``: ``rst_n`` is seen low. Bit 1 ``QUIET``: the quiet count is running. It reads 0
-       while ``CORE_RESET`` reads 1.
+       while ``CORE_RESET`` reads 1. It also reads 0 in a read whose first cycle is sampled at one of the first
+       four ``pclk`` edges after ``presetn`` rises, before the count starts again.
    * - 0x010
      - ``ECC_INJECT``
      - RW
@@ -364,23 +374,29 @@ Core reset
 
 A reset of ``clk`` alone, through ``rst_n``, empties every queue, list and counter of the core, frees every tag and
 slot, and returns reserves, caps and ``ECC_INJECT`` to their reset values. Beats in flight are lost without being
-drained. While ``rst_n`` is low, ``alloc_ready`` and ``drain_valid`` are low, completions are dropped without being
-counted, and an APB access to a core register ends with ``apb_pslverr``. The APB registers are not touched. An
-access to a core register whose first cycle is sampled at one of the first two ``pclk`` edges after ``rst_n`` rises
-may still end with ``apb_pslverr``, and a later one is answered normally.
+drained. While ``rst_n`` is low, ``alloc_ready`` and ``drain_valid`` are low and completions are dropped without
+being counted. The APB registers are not touched.
+
+An access to a core register that the core answered before ``rst_n`` fell can still end normally, up to the fourth
+``pclk`` edge after the fall. Every other access in progress at the fall, or started while ``rst_n`` is low, ends
+with ``apb_pslverr``. A write may or may not have taken effect before the reset. An access to a core register whose
+first cycle is sampled at one of the first three ``pclk`` edges after ``rst_n`` rises may still end with
+``apb_pslverr``, and a later one is answered normally.
 
 Host reads issued before the reset can still return, and their tags would be granted again, so the core then enters
 a quiet period in which ``alloc_ready`` stays low and every completion is dropped and counted in ``DROP_QUIET``. The
 quiet period lasts ``QUIET_LENGTH`` ``pclk`` cycles, counted from a start within 4 ``pclk`` cycles after ``rst_n``
 rises (a two-flop synchronizer and one register), or ends when software writes ``CONTROL.QUIET_END``. The count is
 compared with the current value of ``QUIET_LENGTH``, so writing a value at or below the cycles already counted ends
-the quiet period at once, and writing a larger value lengthens it. Core registers can be read and written during
-the quiet period.
+the quiet period at once, and writing a larger value lengthens it. A ``CONTROL.QUIET_END`` write whose first cycle
+is sampled while ``rst_n`` is low, or at one of the first three ``pclk`` edges after it rises, has no effect. Core
+registers can be read and written during the quiet period.
 
 When the count reaches ``QUIET_LENGTH``, the period ends at that ``pclk`` edge and ``alloc_ready`` rises within 10
 ``clk`` cycles after it. When software ends the period, with ``CONTROL.QUIET_END`` or a ``QUIET_LENGTH`` at or
 below the count, it ends inside that APB write, and ``alloc_ready`` rises within 10 ``clk`` cycles after the access
-ends. It can rise before ``apb_pready``.
+ends. It can rise before ``apb_pready``. A beat sampled after the end of the period and before ``alloc_ready``
+rises is counted in ``DROP_QUIET`` or ``DROP_FREE_TAG``.
 
 ``QUIET_LENGTH`` must cover the host's completion timeout. It returns to its maximum (about 168 ms) on an APB
 reset, so a reset of ``pclk`` can only lengthen the protection. Software that wants a shorter period must write
@@ -391,9 +407,9 @@ APB reset
 
 A reset of ``pclk`` alone, through ``presetn``, returns the APB interface to idle, sets ``QUIET_LENGTH`` to its
 maximum and leaves the core as it was: allocation, completion and drain traffic go on. An APB access that was in
-progress is abandoned. If the core is in its quiet period, the period is counted again from the end of the APB
-reset with the maximum length. A new access can start in the first cycle after ``presetn`` rises, and is answered
-once the interface is out of reset.
+progress is abandoned, and an abandoned write to a core register may or may not have taken effect. If the core is
+in its quiet period, the period is counted again from the end of the APB reset with the maximum length. A new
+access can start in the first cycle after ``presetn`` rises, and is answered once the interface is out of reset.
 
 Power-up
 --------
@@ -432,7 +448,9 @@ Requests that meet on one resource
        accepted in that cycle takes the value that was pending before the write (none, unless an earlier write is
        still unused), and the written value goes to the next accepted beat.
    * - A core reset during an APB access to a core register
-     - The access ends with ``apb_pslverr``. A write may or may not have taken effect before the reset.
+     - It can end normally only if the core answered it before ``rst_n`` fell and it ends by the fourth ``pclk``
+       edge after the fall. Otherwise it ends with ``apb_pslverr`` (see Core reset). A write may or may not have
+       taken effect.
 
 Scan and test
 -------------

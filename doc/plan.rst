@@ -175,6 +175,40 @@ The SRAMs, the clock gate (``rob_clock_gate`` on ``ICGx1``), the two-flop synchr
 synchronizer (``rob_reset_sync``) sit behind wrappers. Wide registers whose enable is idle most of the time
 (staging entries, read data, queue entries, the completion data stages) are clocked through ``rob_clock_gate``.
 
+Slice ports
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low, driven by the top's reset synchronizer.
+   * - ``wr_valid``, ``wr_index[7:0]``, ``wr_data[511:0]``, ``wr_flip[1:0]``
+     - in
+     - Beat to store, registered at the slice edge. ``wr_flip`` 1 flips data bit 0 of word 0, and 2 flips data
+       bits 0 and 1 of word 0, after encoding. 0 and 3 flip nothing.
+   * - ``rd_valid``, ``rd_index[7:0]``
+     - in
+     - Read command, registered at the slice edge. A read registered at edge X has its ``ret_*`` registered at
+       edge X+3.
+   * - ``ret_valid``, ``ret_data[511:0]``, ``ret_poison``, ``ret_corrected``
+     - out
+     - Returned beat. ``ret_data``, ``ret_poison`` and ``ret_corrected`` are zero while ``ret_valid`` is low.
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - The slice's two scan chains.
+
+A read and a write must not arrive in the same cycle while the staging queue is full. The top's staging shadow
+holds such a read back (Staging queue and its shadow).
+
 
 Memories
 --------
@@ -553,9 +587,7 @@ slot, a release of a slot that was never written, a free of a tag the tenant doe
 counts through a queue of two notices, so decisions are made on late counts as they are in the block. The model
 checks that the free tags cover the unused reserves, that every counted tag covers a counted slot, that a request
 within its reserve is never refused, that each tenant drains in allocation order with the data of its own beat,
-and that a state that is not fully drained can always make progress. Its size is 2 tenants, 3 tags, 4 slices of 3
-slots, requests of 1 or 2 beats with offsets up to 2 (so beats beyond the length occur), tenant 0 capped at 2
-slots, and reserve writes of 0 to 3.
+and that a state that is not fully drained can always make progress.
 
 ``rob_pipeline.m`` models the ordering core cycle by cycle, with one rule per ``clk`` cycle that takes any mix of a
 request, a completion beat and a grant. It holds the tag table, the received flags, the slot owners and slot-ready
@@ -564,16 +596,17 @@ slice ports with their staging queues, and the staging shadows. Its stalls and b
 states: the SRAM port order (read, staged write, new write), the hold rule of the staging shadow, the fetch mask
 for a full write queue, forwarding from the write queue, the direct loads into H, N1 and N2, the two-step ready
 lookup, and the comparisons with the cycle's write events. It checks order, data, the shadow against the slice,
-the ready flags against the writes, stale link entries, queue overflows, the reserve rule and deadlock. Its size
-is 1 tenant, 2 tags, 4 slices of 2 slots, requests of 1 or 2 beats, lists of up to 4 slots and a reserve of 1.
-The write queue and the staging queue are 1 entry deep, so that full queues are reached at this size.
+the ready flags against the writes, stale link entries, queue overflows, the reserve rule and deadlock. Its staging
+queues are one entry deep and its write queues one or two, so that full queues and forwarding are reached at small
+sizes.
 
 The models leave out the following:
 
 * Both pick the lowest free slot in each slice rather than the slot index equal to the tag. That rule rests on the
   argument in Slots, tags and order and on the testbench.
-* The pipeline model has one tenant, so the round robin, the output-queue credits and two tenants meeting on one
-  link memory or slice are not in it. The depths of 16 and 3 are represented by 1.
+* The pipeline model has at most two tenants, and its arbiter may grant any eligible tenant or none, so round-robin
+  fairness and the output-queue credits are not checked. The write queue depth of 16 is represented by 1 or 2 and
+  the staging depth of 3 by 1.
 * In the pipeline model a release reaches the counts one cycle after the grant, one cycle sooner than in
   ``rob_alloc``. The message model covers late counts in general.
 * The pipeline model offers beats only for live tags within their length, and duplicates only while the first copy
@@ -583,8 +616,10 @@ The models leave out the following:
 * Neither model has the quiet period, the resets, the APB crossing, ECC, ``alloc_room`` or beat data beyond a
   (tag, beat) token.
 
-Neither model has a make target or a recorded run yet, so no state counts or results are given here, and no
-counterexample has been turned into a test.
+``make model`` checks the message model at one size and the pipeline model at three, and every run passes with no
+error and every cover hit. ``make model-faults`` applies 17 fault patches, and each makes its model fail with the
+message it names. The sizes, state counts and run times of the last recorded runs are in *Protocol models*, Sizes
+and results, the document kept with the models.
 
 
 Sizes

@@ -250,7 +250,9 @@ module rob_apb_regs (
     end
   end
 
-  // Request fields, held from before the request rises until it falls
+  // Request fields, loaded on the pclk edge on which the request rises and held until it
+  // falls. The core captures them two clk edges after its synchronizer sees the request,
+  // inside the 1111 ps bound on paths from pclk to clk.
   always_ff @(posedge pclk) begin
     if (start && select_core) begin
       request_word <= word;

@@ -49,8 +49,7 @@ reason = "the flow swaps flops for scan flops and stitches chains 8 to 11 after 
 
 # Registers are 32-bit words, so the byte offset is not decoded. The APB slave
 # starts an access on psel while pready is low and answers with a registered
-# pready in the access phase, so it needs no penable; the slave's protocol
-# assertion reads penable in simulation only.
+# pready in the access phase, so penable is not read.
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
@@ -66,7 +65,7 @@ reason = "request and release levels from pclk to clk, acknowledge and quiet lev
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_word", "u_apb_regs.request_write", "u_apb_regs.request_data"]
-reason = "request fields, held from before the request rises until it falls, taken in clk when the synchronized request is first seen"
+reason = "request fields, loaded on the pclk edge on which the request rises and held until it falls, taken in clk two edges after the synchronizer sees the request, within the 1111 ps bound"
 
 [[crossing]]
 scheme = "qualified"
