@@ -110,6 +110,27 @@ early_abstract = for view in lef slow typical fast; do \
 	    build/rob_slice/$(1).odb || exit 1; \
 	done
 
+# Hand-off views of a level from its final layout: the LEF, one Liberty view
+# and one SDC of each mode for each corner, each in a session of its own, and
+# the pin order. The GDS, DEF, netlist and SPEF are the final stage's.
+HANDOFF_VIEWS := lef pins $(foreach corner,slow typical fast,lib-$(corner) \
+	sdc-$(corner)-func sdc-$(corner)-shift)
+handoff_file = $(strip $(if $(filter lef,$(2)),$(1).lef,$(if $(filter pins,$(2)),$(1).pins, \
+	$(if $(filter lib-%,$(2)),$(1)_$(patsubst lib-%,%,$(2)).lib, \
+	$(1)_$(word 3,$(subst -, ,$(2)))_$(word 2,$(subst -, ,$(2))).sdc))))
+define handoff_views
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-gds $(2)
+$(foreach view,$(HANDOFF_VIEWS),
+	@LEVEL=$(1) BUILD=build/$(1) VIEW=$(view) $(STAGE) $(1)-handoff-$(view) \
+	  build/$(1)/handoff/$(call handoff_file,$(1),$(view)) \
+	  "VIEW=$(view) $(OPENROAD) flow/lib/handoff.tcl" -- flow/lib/handoff.tcl $(FLOW_COMMON) \
+	  flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) build/$(1)/final.odb \
+	  build/$(1)/final.spef $(3))
+endef
+$(eval $(call handoff_views,rob_slice,rob_slice-abstract,))
+$(eval $(call handoff_views,tinsnips_rob,,$(SLICE_VIEWS)))
+
 # Slice size at the lower staging depth, for the cell count only
 .PHONY: rob_slice-depth2
 rob_slice-depth2: kit
