@@ -11,7 +11,7 @@ STAGE := flow/lib/stage.sh
 .PHONY: all kit ci-flow ci-early ci-floorplan ci early check-floorplan check-floorplan-bad \
 	check-floorplan-bad-top clean
 
-all: tinsnips_rob-gds
+all: handoff
 
 # Kit Liberty, unzipped once for ABC
 KIT_GZ := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib.gz)
@@ -130,6 +130,8 @@ $(foreach view,$(HANDOFF_VIEWS),
 endef
 $(eval $(call handoff_views,rob_slice,rob_slice-abstract,))
 $(eval $(call handoff_views,tinsnips_rob,,$(SLICE_VIEWS)))
+.PHONY: handoff
+handoff: rob_slice-handoff tinsnips_rob-handoff
 
 # Slice size at the lower staging depth, for the cell count only
 .PHONY: rob_slice-depth2
@@ -194,7 +196,7 @@ check-floorplan-bad-top: tinsnips_rob-chains
 # scan and reset simulations on the routed netlists. The slice comes first;
 # scripts/signoff.sh then starts the slice's sign-off and brings the top to GDS
 # beside it (TOP_MAKE_ARGS are passed to that make).
-OWN_CHECKS ?= check-floorplan gatesim flat-timing check-targets clock-report
+OWN_CHECKS ?= check-floorplan gatesim handoff flat-timing check-targets clock-report
 SLICE_JOBS ?= 4
 .PHONY: signoff
 signoff: rob_slice-gds rob_slice-abstract rob_slice-abstract-cts

@@ -19,6 +19,8 @@ open_stage route
 # A level may leave slew misses to sign-off's list (eco_repair_slew 0 in its
 # flow/LEVEL/eco.tcl)
 set eco_repair_slew 1
+# Extra slew margin for repair_design, in percent of the limit
+set eco_slew_margin 0
 set setup_repair_args {-repair_tns 100}
 set eco_end_iterations 64
 set eco_global_route_args {}
@@ -98,7 +100,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_before.spef
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin
 if {$setup_slack < 0 && [llength $setup_repair_args]} {
   repair_timing -setup {*}$setup_repair_args
 }

@@ -2,6 +2,11 @@
 # it, since every move here would reroute nets on the routed top.
 set setup_repair_args {}
 
+# Slew is repaired to 3% under the limit. Run top-21's ECO repaired to the
+# 320 ps limit on its own extraction, and sign-off then read two pins at
+# 322.0 and 323.7 ps.
+set eco_slew_margin 3
+
 # The ECO's router is bounded like the route stage's (flow/tinsnips_rob/route.tcl),
 # but further. In run top-20's route stage the first passes took 14 to 17
 # minutes on 14 threads and the last three 4.1, 2.7 and 2.8, while the count
