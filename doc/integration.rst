@@ -3,9 +3,11 @@ Tinsnips-ROB integration notes
 
 Tinsnips-ROB (``tinsnips_rob``) takes the PCIe read completions of the DMA engine and releases them to the transmit
 engine in request order per tenant. It is one hard block of 580 x 290 um, with four copies
-of the data slice ``rob_slice`` inside. It is delivered in two revisions from the same RTL: the base revision and
+of the data slice ``rob_slice`` inside. It is specified in two revisions from the same RTL: the base revision and
 the change order revision, which differ in the drain pins, two port budgets and the top-level cells that the
-change order adds, moves or resizes. The ports and registers are
+change order adds, moves or resizes. Only the base revision is built. The change order revision has its
+sign-off limits but no ECO script, layout or views yet, and its column in the tables below gives what it is to
+be. The ports and registers are
 defined in *Tinsnips-ROB interface specification*, and the implementation in *Tinsnips-ROB plan*.
 
 Clocks and resets
@@ -64,7 +66,8 @@ Port timing
 
 The delays count from the mean clock arrival at the block's registers, not from the ``clk`` pin. The chip's
 registers that drive and receive these ports should therefore be clocked at about the same time as the block's
-registers, and the block's Liberty view carries the insertion delay from ``clk`` to them. The minimum delay is 0
+registers, and the block's Liberty views carry the insertion delay from ``clk`` to them. The hand-off SDC gives
+each budget counted from the clock pin instead (see Hand-off views). The minimum delay is 0
 at every port. Each input is timed with a ``BUFx2_ASAP7_75t_R`` driver and each output with a 10 fF load. Every
 output comes straight from a register, the completion inputs go straight into registers, and no path runs from an
 input to an output.
@@ -93,7 +96,7 @@ Pins
 
 The south-west corner holds a keep-out of 30 x 30 um for the host supply's voltage monitor. The block puts no
 cells and no M1 to M7 routing there, and its supply grid stops at the keep-out's edge. The pin order of each
-revision is part of the hand-off.
+revision is part of the hand-off. The base revision's is written from its final layout (see Hand-off views).
 
 Power
 -----
@@ -136,6 +139,35 @@ timing and checks of the hierarchy, and the chip never places it on its own.
 
 Sign-off times the top against the slice's Liberty, so a flat timing run of the whole block is part of the
 hand-off checks.
+
+Hand-off views
+--------------
+
+``make tinsnips_rob-handoff`` writes the base revision's views from the final layout into
+``build/tinsnips_rob/handoff/``. The GDS, DEF, netlist and SPEF are the final stage's, in ``build/tinsnips_rob/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - LEF (``tinsnips_rob.lef``)
+     - Outline 580 x 290 um, signal pins on M4 and M5, supply pins on the M7 straps, obstructions on M1 to M7.
+   * - Liberty (``tinsnips_rob_slow.lib``, ``_typical``, ``_fast``)
+     - One view for each corner, each written in a session of its own from the extracted layout and the
+       functional SDC without a driving cell. The arcs count from the ``clk`` and ``pclk`` pins, so they carry
+       the insertion delay.
+   * - SDC (``tinsnips_rob_func_slow.sdc`` and so on)
+     - One file for each mode and corner, with the shared constraints inline and each port delay counted from the
+       clock pin. The budget is moved by the clock arrival at the register nearest the mean arrival, the one that
+       sign-off times against: its late arrival for maximum delays and its early arrival for minimum ones, added on
+       inputs and subtracted on outputs. At SS the late arrival is 470.5 ps, so the 445 ps completion budget
+       becomes an input delay of 915.5 ps. Each file names its register and arrivals at the top.
+   * - Pin order (``tinsnips_rob.pins``)
+     - Every signal pin with its edge, its place along the edge (west edge north to south, south edge west to
+       east, east edge south to north, north edge east to west), layer and centre.
+
+The change order revision has no views yet.
 
 Scan
 ----

@@ -448,11 +448,33 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - not routed
      - not read
      - `Return OR chain routed, make signoff <top_chain_route.rst>`__
+   * - slice-7
+     - ``rob_slice``
+     - synthesis to GDS and views from an empty build folder (``make rob_slice-gds`` on commit ``382401d``),
+       sign-off ``-j 4``: SIGNOFF PASS, 28 passed
+     - +38.8 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0 (sign-off: routing, DRC, LVS pass)
+     - 16,862 placed
+     - `Both levels rebuilt, hand-off views <top_rebuild.rst>`__
+   * - top-22
+     - ``tinsnips_rob``
+     - synthesis to GDS from an empty build folder (``make tinsnips_rob-gds``), the ECO's slew margin of 3%,
+       hand-off views; sign-off in four parts
+     - -59.4 (sign-off)
+     - -1,891 (sign-off)
+     - met (sign-off); -16.7 (FF) at global route
+     - 0 at global route
+     - 237 after route, 905 after the ECO; sign-off 18 routing markers (5 shorts); DRC and LVS not finished
+     - 74,392 at global route
+     - `Both levels rebuilt, hand-off views <top_rebuild.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,
 ``tinsnips_rob_cts.png`` the top of run top-11 after its clock tree, ``tinsnips_rob_routed.png`` the top of run
-top-21 after its ECO, ``tinsnips_rob_groute.png`` the top of run top-19g at global route, and
-``tinsnips_rob_routed_markers.png`` the top of run top-21 with the ECO router's 751 markers
+top-22 after its ECO, ``tinsnips_rob_groute.png`` the top of run top-19g at global route, and
+``tinsnips_rob_routed_markers.png`` the top of run top-22 with the ECO router's 905 markers
 of its last pass as red squares. Macros are hatched, the keep-out and blockages grey, and standard cells are coloured by unit. Each is drawn
 by ``scripts/dump_boxes.tcl`` and ``scripts/layout_picture.py`` from the database of the stage named.

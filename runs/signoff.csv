@@ -16,3 +16,19 @@ rob_slice,setup_slack_ns,0.038842
 rob_slice,synth_cells,11963
 rob_slice,timed_endpoints,15842
 rob_slice,wire_length_um,146338
+tinsnips_rob,bench_cycles,13465
+tinsnips_rob,bench_drain_gbps,460.8
+tinsnips_rob,bench_head_latency_cycles,13
+tinsnips_rob,bench_workload_end_ns,13914
+tinsnips_rob,bench_workload_start_ns,2804
+tinsnips_rob,cell_area_um2,11484.9
+tinsnips_rob,core_area_um2,166302
+tinsnips_rob,die_area_um2,168200
+tinsnips_rob,excepted_endpoints,10764
+tinsnips_rob,exceptions,20
+tinsnips_rob,hold_slack_ns,3.9e-05
+tinsnips_rob,max_delays_ns,5.111
+tinsnips_rob,period_ns,1.111
+tinsnips_rob,power_mw,249.051
+tinsnips_rob,setup_slack_ns,-0.059439
+tinsnips_rob,timed_endpoints,59630
