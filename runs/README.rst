@@ -467,7 +467,7 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - -1,891 (sign-off)
      - met (sign-off); -16.7 (FF) at global route
      - 0 at global route
-     - 237 after route, 905 after the ECO; sign-off 18 routing markers (5 shorts); DRC and LVS not finished
+     - 237 after route, 905 after the ECO; sign-off 18 routing markers (5 shorts), DRC 2, LVS 4 shorts, all but two at the drain corner
      - 74,392 at global route
      - `Both levels rebuilt, hand-off views <top_rebuild.rst>`__
 

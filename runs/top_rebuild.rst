@@ -16,7 +16,7 @@ How it ran
 * The slice's sign-off, ``signoff run signoff/rob_slice.toml -j 4``, beside the top's stages.
 * The top's sign-off in four parts, each with its own ``--out``: the function checks while the top was routed
   (``--only design,bench,coverage,mutants,size -j 3``), and on the final layout routing, drc and lvs alone (one job
-  each) beside all the other checks (``-j 7 --record``, into ``build/signoff/tinsnips_rob``, where the project's
+  each, drc again at six) beside all the other checks (``-j 7 --record``, into ``build/signoff/tinsnips_rob``, where the project's
   checks look for it).
 
 Slice
@@ -215,8 +215,7 @@ extraction under the 310 ps it repairs to, and sign-off reads 332.1 ps, so the t
 weak driver differ by more than the margin. The net needs a buffer before routing, where repair reads it on
 global-route parasitics.
 
-The routing, drc and lvs parts ran alone, one job each, beside the main part, the CI run and the project's own
-checks, on 47 GB:
+The routing, drc and lvs parts ran alone beside the main part, the CI run and the project's own checks, on 47 GB:
 
 * routing: the first run's rule item ended after 1,884 s with ``openroad exited with -9`` (the kernel's
   out-of-memory kill of a 12.7 GB tile), and its shorts item found 4 shorts. Run again with less beside it, the
@@ -226,9 +225,14 @@ checks, on 47 GB:
   between VDD and ``u_drain_out/return_join_012[194]`` at (423.7, 39.2) um at the output queue's return inputs,
   where run top-21 had 11; and one is run top-21's M3 spacing between VSS and ``u_drain_arb/_01647_`` at
   (331.7, 248.9) um.
-* lvs: killed for memory (19 GB) about ten minutes in; not run again.
-* drc: at one job the deck took about a minute a window, so the part was started again at six jobs; it had
-  finished 193 of its 337 windows when the run was stopped.
+* lvs: killed for memory (19 GB) about ten minutes in. Run again alone at the end, it finished in 761 s with 4
+  shorts, all among ``u_drain_out``'s nets at the drain corner, the same pairs as the routing check's shorts.
+* drc: at one job the deck took about a minute a window, so the part was started again at six jobs, and finished
+  in 3,893 s with 2 markers of M4.S.2 (M4 spacing) at (498.70, 69.42) and (498.74, 69.42) um, at the routing
+  check's M4 end-of-line markers. The deck ran on 337 of the die's 1,682 windows.
+
+Every check of the top has run on run top-22's layout. Its misses are slack, electrical, clocks, routing, drc and
+lvs, and the last three share one cause: the ECO's route at the drain corner.
 
 Project's checks on run top-22:
 
@@ -246,7 +250,6 @@ The hand-off views' check printed ``agrees`` for all 24 slacks of the top's six 
 Not done
 --------
 
-* The top's DRC and LVS on run top-22's layout (see above).
 * The slew misses other than the worst were not read.
 * The hold buffers in the completion input's pin strip and the markers at the output queue were not addressed.
 * The change order revision was not built.

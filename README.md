@@ -28,9 +28,9 @@ Runs slice-7 and top-22 (`runs/top_rebuild.rst`) rebuilt both levels from an emp
 both levels' hand-off views and ran the top's sign-off in four parts side by side. The top misses setup by 59.4 ps
 (149 endpoints, inside `u_alloc`), the data slew limit on 3 pins (332.1 ps at most), the port register skew limit
 (91.6 ps at SS against 55.6 ps) and the clock slew limit on 87 pins, and its routing check counts 18 markers (5 shorts), 16 of them at the drain
-corner. Its DRC and LVS did not finish in that run, so the figures of run top-21 stand for them. Every other check that ran passes, among them IR drop (1.52%), power (249.1 mW), the bench, equivalence, the
+corner, where DRC finds 2 M4 spacing markers and LVS 4 shorts. Every check has run on this layout. Every other check that ran passes, among them IR drop (1.52%), power (249.1 mW), the bench, equivalence, the
 gate-level simulations, and the sign-off record, which now holds the top's figures. Each miss is a row of `signoff/pending` with
-its figure. `make signoff` as one command last ran end to end in run top-21.
+its figure.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ exist at the typical corner only.
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` in run top-22 |
 | Static IR drop | 1% slice, 2% top | 0.51% slice; top 1.52% with the M7 straps at 5.4 um | run slice-7, run top-22, sign-off |
 | Power | | 43.5 mW slice, 249.1 mW top | run slice-7, run top-22, sign-off |
-| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass; top: the router's own count 237 after route and 905 after the ECO; sign-off's routing check 18 markers in 9 rules (5 shorts), 16 at the drain corner (run top-22); DRC 1 marker and LVS 4 shorts in run top-21, not finished in run top-22 | run slice-7, sign-off; runs top-21 and top-22, sign-off |
+| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass; top: the router's own count 237 after route and 905 after the ECO; sign-off's routing check 18 markers in 9 rules (5 shorts), 16 at the drain corner (run top-22); DRC 2 markers (M4 spacing) and LVS 4 shorts, all at the drain corner | run slice-7, sign-off; run top-22, sign-off |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built for both levels; each of the 12 SDCs times the port paths as its level's own SDC does, within 0.1 ps | run top-22, `make handoff` |
 | Change order revision | both revisions pass sign-off | not built | |
 
@@ -98,13 +98,12 @@ Open:
   trunk split puts the north-west corner's port registers on the north trunk.
 * The top's data slew: 3 pins in `u_comp_in` over 320 ps at SS. The ECO's 3% margin did not remove them: the
   worst is on a net that the ECO read under its margin, an `SDFHx1` output driving an inverter 83 um away.
-* The top's routing: 18 markers (5 shorts), 16 of them among `u_drain_out`'s nets at the drain corner (run
-  top-22), where run top-21 had none, and one at the output queue's return inputs, where run top-21 had 11 and
-  its DRC marker and 4 LVS shorts. The ECO's router ends with its hold buffers
+* The top's routing: 18 markers (5 shorts), 16 of them among `u_drain_out`'s nets at the drain corner, with the
+  2 DRC markers and 4 LVS shorts there (run top-22), where run top-21 had none, and one at the output queue's
+  return inputs, where run top-21 had 11 with its DRC marker and LVS shorts. The ECO's router ends with its hold buffers
   in the completion input's pin strip (180 of its 905 markers), so hold there is to be mended before routing.
-* Not finished in run top-22: the top's DRC and LVS. Run together with the other parts on this machine, LVS and
-  one routing tile were killed for memory; the routing check finished when run again. `make signoff`, which runs them inside
-  one sign-off run, last ran end to end in run top-21.
+* `make signoff` as one command last ran end to end in run top-21. Run top-22's sign-off ran in parts: run side
+  by side on this machine, LVS and one routing tile were killed for memory, and both finished when run again.
 * The change order revision: not built, since it starts from a signed-off base.
 * The top's size: 53,775 logic cells (60,952 with buffers and ties) against a ceiling of 54,000 (1.5 times the
   `cells` setting of 36,000). The sign-off size check passes.
