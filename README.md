@@ -28,7 +28,7 @@ Runs slice-7 and top-22 (`runs/top_rebuild.rst`) rebuilt both levels from an emp
 both levels' hand-off views and ran the top's sign-off in four parts side by side. The top misses setup by 59.4 ps
 (149 endpoints, inside `u_alloc`), the data slew limit on 3 pins (332.1 ps at most), the port register skew limit
 (91.6 ps at SS against 55.6 ps) and the clock slew limit on 87 pins, and its routing check counts 18 markers (5 shorts), 16 of them at the drain
-corner, where DRC finds 2 M4 spacing markers and LVS 4 shorts. Every check has run on this layout. Every other check that ran passes, among them IR drop (1.52%), power (249.1 mW), the bench, equivalence, the
+corner, where DRC finds 2 M4 spacing markers and LVS 4 shorts. Every check has run on this layout, and every other check passes, among them IR drop (1.52%), power (249.1 mW), the bench, equivalence, the
 gate-level simulations, and the sign-off record, which now holds the top's figures. Each miss is a row of `signoff/pending` with
 its figure.
 
