@@ -139,3 +139,38 @@ clock-report-bad: kit
 	@grep -q '^FAIL files: no routed database' $(CLOCK_BAD)/empty.log || \
 	  { echo "clock-report-bad: the missing database was not reported"; exit 1; }
 	@echo "clock-report-bad: every bad input failed for its own reason, as it must"
+
+# Metal gaps under 18 nm on M1 to M3 at any edge length, over each level's
+# whole GDS. The deck that sign-off's drc runs misses some gaps at short edges,
+# and reads a sample of the top's windows.
+SPACING_THREADS ?= $(THREADS)
+.PHONY: check-spacing check-spacing-bad
+check-spacing:
+	@status=0; \
+	scripts/check_spacing build/rob_slice/final.gds --top rob_slice --threads $(SPACING_THREADS) \
+	  --report $(CHECKS_OUT)/spacing || status=1; \
+	scripts/check_spacing build/tinsnips_rob/final.gds --top tinsnips_rob --threads $(SPACING_THREADS) \
+	  --report $(CHECKS_OUT)/spacing || status=1; \
+	exit $$status
+
+# A written layout with one gap at a short edge on each layer, and a missing
+# layout, must each fail for their own reason
+SPACING_BAD := $(CHECKS_OUT)/spacing_bad
+check-spacing-bad:
+	@rm -rf $(SPACING_BAD)
+	@mkdir -p $(SPACING_BAD)
+	@$${PYTHON_EXE:-python3} tests/cases/spacing_bad.py $(SPACING_BAD)/spacing_bad.gds
+	@if scripts/check_spacing $(SPACING_BAD)/spacing_bad.gds --top spacing_bad --threads 2 \
+	    --report $(SPACING_BAD) > $(SPACING_BAD)/bad.log 2>&1; then \
+	  echo "check-spacing-bad: the layout with three gaps passed"; exit 1; fi
+	@for gap in 'M1: 1 gaps under 18 nm, at (1.009, 0.025)' 'M2: 1 gaps under 18 nm, at (2.006, 0.009)' \
+	    'M3: 1 gaps under 18 nm, at (3.005, 0.005)'; do \
+	  grep -qF "FAIL spacing_bad $$gap" $(SPACING_BAD)/bad.log || \
+	    { echo "check-spacing-bad: not reported: $$gap"; cat $(SPACING_BAD)/bad.log; exit 1; }; \
+	done
+	@if scripts/check_spacing $(SPACING_BAD)/missing.gds --top spacing_bad \
+	    --report $(SPACING_BAD) > $(SPACING_BAD)/missing.log 2>&1; then \
+	  echo "check-spacing-bad: a missing layout passed"; exit 1; fi
+	@grep -q '^FAIL spacing_bad files: no layout' $(SPACING_BAD)/missing.log || \
+	  { echo "check-spacing-bad: the missing layout was not reported"; exit 1; }
+	@echo "check-spacing-bad: every bad input failed for its own reason, as it must"

@@ -73,6 +73,9 @@ step top-early signoff_step signoff/tinsnips_rob.toml --early build/tinsnips_rob
 # Floorplan and scan targets of the placed slice, and the same check on a damaged copy
 step floorplan-check make ci-floorplan THREADS="$threads"
 
+# The metal spacing check on a written layout with a gap at a short edge on each layer
+step spacing-check-bad make check-spacing-bad THREADS="$threads"
+
 wait $function_pid $mutant_pid
 for name in top-function slice-function top-mutants; do
   status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
