@@ -37,7 +37,9 @@ endef
 
 # $(call level_flow,LEVEL,FLOORPLAN INPUTS,FLOORPLAN TARGETS,GDS INPUTS,GDS TARGETS,
 #   ENVIRONMENT TO REPAIR,TREE INPUTS,TREE TARGETS,ENVIRONMENT FROM THE TREE,
-#   ENVIRONMENT OF DETAILED ROUTING)
+#   ENVIRONMENT OF DETAILED ROUTING,STAGE AFTER THE ECO)
+# A stage after the ECO (flow/lib/STAGE.tcl) reads the ECO's database, and the
+# final stage then reads its database in place of the ECO's.
 define level_flow
 $(1)-synth: kit
 	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-synth build/$(1)/synth.v \
@@ -55,10 +57,11 @@ $(call openroad_stage,$(1),cts,repair,$(7),$(8),$(9))
 $(call openroad_stage,$(1),groute,cts,$(7),$(8),$(9))
 $(call openroad_stage,$(1),route,groute,$(7),$(8),$(strip $(9) $(10)))
 $(call openroad_stage,$(1),eco,route,$(7),$(8),$(strip $(9) $(10)))
-$(1)-final: $(1)-eco $(8)
+$(if $(11),$(call openroad_stage,$(1),$(11),eco,$(7),$(8),$(strip $(9) $(10))))
+$(1)-final: $(1)-$(or $(11),eco) $(8)
 	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-final build/$(1)/final.odb \
-	  "$(if $(9),$(9) )$(OPENROAD) flow/lib/final.tcl" -- flow/lib/final.tcl $(FLOW_COMMON) \
-	  flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) build/$(1)/eco.odb $(7)
+	  "$(if $(9),$(9) )$(if $(11),FINAL_SOURCE=$(11) )$(OPENROAD) flow/lib/final.tcl" -- flow/lib/final.tcl \
+	  $(FLOW_COMMON) flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) build/$(1)/$(or $(11),eco).odb $(7)
 $(1)-gds: $(1)-final $(5)
 	@LEVEL=$(1) BUILD=build/$(1) $(STAGE) $(1)-gds build/$(1)/final.gds \
 	  "scripts/write_gds $(1)" -- scripts/write_gds flow/$(1)/setup.tcl \
@@ -78,7 +81,10 @@ $(eval $(call level_flow,rob_slice))
 # The top's detailed routing and ECO run on TOP_ROUTE_THREADS, pinned like
 # THREADS, since the slice is done by then and the router scales with threads.
 TOP_ROUTE_THREADS ?= 14
-$(eval $(call level_flow,tinsnips_rob,$(SLICE_CTS_VIEWS),rob_slice-abstract-cts,build/rob_slice/final.gds,rob_slice-gds,SLICE_VIEWS=abstract-cts,$(SLICE_VIEWS) flow/tinsnips_rob/legalize.tcl flow/tinsnips_rob/skew.tcl,rob_slice-abstract,SLICE_VIEWS=abstract,THREADS=$(TOP_ROUTE_THREADS)))
+# After its ECO the top's router markers are repaired (flow/lib/clean.tcl).
+# TOP_FINAL_SOURCE=eco gives the final stage the ECO's database as it is.
+TOP_FINAL_SOURCE ?= clean
+$(eval $(call level_flow,tinsnips_rob,$(SLICE_CTS_VIEWS),rob_slice-abstract-cts,build/rob_slice/final.gds,rob_slice-gds,SLICE_VIEWS=abstract-cts,$(SLICE_VIEWS) flow/tinsnips_rob/legalize.tcl flow/tinsnips_rob/skew.tcl,rob_slice-abstract,SLICE_VIEWS=abstract,THREADS=$(TOP_ROUTE_THREADS),$(filter-out eco,$(TOP_FINAL_SOURCE))))
 
 # Slice abstract: the LEF, then each corner's Liberty in a session of its own
 .PHONY: rob_slice-abstract
@@ -196,7 +202,7 @@ check-floorplan-bad-top: tinsnips_rob-chains
 # scan and reset simulations on the routed netlists. The slice comes first;
 # scripts/signoff.sh then starts the slice's sign-off and brings the top to GDS
 # beside it (TOP_MAKE_ARGS are passed to that make).
-OWN_CHECKS ?= check-floorplan gatesim handoff flat-timing check-targets clock-report
+OWN_CHECKS ?= check-floorplan gatesim handoff check-spacing flat-timing check-targets clock-report
 SLICE_JOBS ?= 4
 .PHONY: signoff
 signoff: rob_slice-gds rob_slice-abstract rob_slice-abstract-cts

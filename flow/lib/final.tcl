@@ -1,7 +1,9 @@
 # Final database, DEF, netlist and timing on extracted parasitics
 
 source flow/lib/open.tcl
-open_stage eco
+# The routed database that the final stage reads: the ECO's, or the stage
+# that make names after it (FINAL_SOURCE)
+open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
 
 write_db $build/final.odb
 write_def $build/final.def
