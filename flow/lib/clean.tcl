@@ -86,15 +86,27 @@ proc is_clock {net} {
   return [expr {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]}]
 }
 
+# An object by the name that the checker prints, which escapes brackets: the
+# database holds some names with the escapes (hierarchical ones) and some
+# without (the top's own buses)
+proc find_named {kind name} {
+  global block
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {\\ {}} $name]]
+  }
+  return $found
+}
+
 # Signal nets of one marker's sources, by name
 proc marker_nets {marker} {
   global block
   set nets {}
   foreach source [dict get $marker sources] {
     if {[regexp {^net:(.*)$} $source -> name]} {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [find_named Net $name]
     } elseif {[regexp {^iterm:(.*)/([^/]+)$} $source -> inst_name pin]} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      set inst [find_named Inst $inst_name]
       set net NULL
       if {$inst ne "NULL"} {
         set iterm [$inst findITerm $pin]
@@ -103,7 +115,7 @@ proc marker_nets {marker} {
         }
       }
     } elseif {[regexp {^bterm:(.*)$} $source -> name]} {
-      set bterm [$block findBTerm [string map {\\ {}} $name]]
+      set bterm [find_named BTerm $name]
       set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     } else {
       continue
@@ -311,7 +323,7 @@ for {set round 1} {$round <= $clean_rounds && [llength $markers]} {incr round} {
     set text [read $channel]
     close $channel
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+      set inst [find_named Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
         error "clean: no instance for $pin"
       }
