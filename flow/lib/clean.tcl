@@ -102,7 +102,8 @@ proc find_named {kind name} {
 proc marker_nets {marker} {
   global block
   set nets {}
-  foreach source [dict get $marker sources] {
+  # Split at blanks: read as a Tcl list, the escapes would be taken away
+  foreach source [regexp -all -inline {\S+} [dict get $marker sources]] {
     if {[regexp {^net:(.*)$} $source -> name]} {
       set net [find_named Net $name]
     } elseif {[regexp {^iterm:(.*)/([^/]+)$} $source -> inst_name pin]} {
