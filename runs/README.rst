@@ -502,6 +502,27 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - sign-off 18 routing markers (5 shorts), DRC 2, LVS 4 shorts, as run top-22
      - 74,392 at global route
      - `Pin order, ECO tries, sign-off again <top_pin_order_eco_tries.rst>`__
+   * - slice-8
+     - ``rob_slice``
+     - synthesis to GDS from an empty build folder, as run slice-7; metal spacing check on its GDS
+     - +38.8 (ECO's extraction, as slice-7)
+     - 0
+     - +0.9 (FF, ECO's extraction)
+     - 0
+     - router 0; no metal gap under 18 nm on M1 to M3
+     - as slice-7
+     - `Metal gaps, repair stage <top_spacing_repair.rst>`__
+   * - top-24
+     - ``tinsnips_rob``
+     - synthesis to ECO from an empty build folder, as run top-22; metal spacing check on the ECO's layout; repair
+       stage after the ECO (first run, with the name lookup since mended), not finished to GDS in the session
+     - -59.4 (ECO's extraction)
+     - as top-22
+     - +14.3 (SS), 0.0 (FF) (ECO's extraction)
+     - 0 at global route
+     - 5 metal gaps under 18 nm (M1 to M3); the router's checker 9 markers away from its tile edges, 1,123 at them
+     - 74,392 at global route
+     - `Metal gaps, repair stage <top_spacing_repair.rst>`__
 
 Pictures: ``rob_slice_placed.png`` is the slice of run slice-1, ``rob_slice_routed.png`` the slice of run
 slice-4 after routing, ``tinsnips_rob_placed.png`` the top of run top-10 after its stitched placement,

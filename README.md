@@ -31,7 +31,11 @@ the sign-off of both levels again, in parts, on run top-22's layout, which the f
 setup by 59.4 ps (149 endpoints, inside `u_alloc`), the data slew limit on 3 pins (332.1 ps at most), the port
 register skew limit (91.6 ps at SS against 55.6 ps) and the clock slew limit on 87 pins, and its routing check
 counts 18 markers (5 shorts), 16 of them at the drain corner, where DRC finds 2 M4 spacing markers and LVS 4
-shorts. Every check has run on this layout, and every other check passes, among them IR drop (1.52%), power
+shorts. The project's metal spacing check (`make check-spacing`) finds 5 gaps under the kit's 18 nm on M1 to M3 in
+that layout, at the drain corner and at the routing check's two M3 spacing markers, which sign-off's DRC deck does
+not report (run top-24, `runs/top_spacing_repair.rst`). A stage after the ECO (`flow/lib/clean.tcl`) now routes the
+nets of the router's last markers again; the top has not yet been built to GDS with it at the committed flow, so
+its layout and every figure here remain those of the ECO. Every check has run on this layout, and every other check passes, among them IR drop (1.52%), power
 (249.1 mW), the bench, equivalence, the gate-level simulations, and the sign-off record, which holds the top's
 figures. Each miss is a row of `signoff/pending` with its figure.
 
@@ -66,6 +70,7 @@ exist at the typical corner only.
 | Static IR drop | 1% slice, 2% top | 0.51% slice; top 1.52% with the M7 straps at 5.4 um | run slice-7, run top-22, sign-off |
 | Power | | 43.5 mW slice, 249.1 mW top | run slice-7, run top-22, sign-off |
 | DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass; top: the router's own count 237 after route and 905 after the ECO; sign-off's routing check 18 markers in 9 rules (5 shorts), 16 at the drain corner (run top-22); DRC 2 markers (M4 spacing) and LVS 4 shorts, all at the drain corner | run slice-7, sign-off; run top-22, sign-off |
+| Metal gaps under 18 nm, M1 to M3, whole GDS | none (the kit's minimum spacing) | slice: none; top: 5 (M1 17 nm, M2 8 nm, M3 14, 15 and 3 nm), on the ECO's layout | run slice-8, run top-24, `make check-spacing` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built for both levels; each of the 12 SDCs times the port paths as its level's own SDC does, within 0.1 ps; the pin order has one block per edge, numbered from 1 along it (top: 557 west, 520 east, 111 north) | runs top-22 and top-23, `make handoff` |
 | Change order revision | both revisions pass sign-off | not built | |
 
@@ -90,7 +95,7 @@ Closed:
   and corner with the budgets counted from the clock pins, and the pin order, one block per edge.
 * The project's own checks run and have been seen to fail on bad inputs: the floorplan and scan check, scan shift
   through every chain, the four-state reset simulation of the top, flat timing, the targets that `signoff` does not
-  judge, the clock report and the hand-off SDC check.
+  judge, the clock report, the hand-off SDC check and the metal spacing check.
 
 Open:
 
@@ -111,9 +116,14 @@ Open:
 * The top's data slew: 3 pins in `u_comp_in` over 320 ps at SS. The ECO's 3% margin did not remove them: the
   worst is on a net that the ECO read under its margin, an `SDFHx1` output driving an inverter 83 um away.
 * The top's routing: 18 markers (5 shorts), 16 of them among `u_drain_out`'s nets at the drain corner, with the
-  2 DRC markers and 4 LVS shorts there (run top-22), where run top-21 had none, and one at the output queue's
+  2 DRC markers, 4 LVS shorts and 3 of the 5 metal gaps under 18 nm there (runs top-22 and top-24), where run top-21 had none, and one at the output queue's
   return inputs, where run top-21 had 11 with its DRC marker and LVS shorts. The ECO's router ends with its hold buffers
   in the completion input's pin strip (180 of its 905 markers), so hold there is to be mended before routing.
+  The repair stage after the ECO (`flow/lib/clean.tcl`) routes the nets of the router's checker's markers again.
+  Its checker reads the markers along its own tile edges as false and leaves them, and one of the 5 gaps (the M2
+  gap at the drain corner) lies 21 nm from such an edge, so the GDS check, not the stage, judges its result. Its
+  first run on the top (run top-24, with a name lookup since mended) is recorded in `runs/top_spacing_repair.rst`;
+  the committed stage has not yet run on the top.
 * `make signoff` as one command last ran end to end in run top-21. The sign-off of runs top-22 and top-23 ran in
   parts, by hand, to fit the time: one `make signoff` runs the slice's sign-off and then the top's whole run one
   after the other. In run top-22, run side by side, LVS and one routing tile were killed for memory, and both
@@ -125,9 +135,16 @@ Open:
 ## Tools
 
 The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS signs a level off), `yosys`
-with `read_slang`, `openroad`, `sta`, `verilator` 5, `klayout` (layout pictures) and GNU make. The flow reads the
-ASAP7 platform in `$FLOW_HOME/platforms/asap7` where it lies. The protocol models need the Debian package `rumur`
-and gcc (`make model`, outside CI).
+with `read_slang`, `openroad`, `sta`, `verilator` 5, `klayout` (GDS, layout pictures and the metal spacing check)
+and GNU make. The flow reads the ASAP7 platform in `$FLOW_HOME/platforms/asap7` where it lies. The protocol models
+need the Debian package `rumur` and gcc (`make model`, outside CI).
+
+Where `signoff` cannot judge the design, a row of `signoff/pending` whose reason starts with `tool:` keeps the item
+open and names the project's check that stands in. One such row: sign-off's drc runs a deck that misses some metal
+gaps under 18 nm at short edges (via pads, line ends), and on the top it reads a sample of the die's windows, so
+`make check-spacing` (`scripts/check_spacing`) measures every gap under 18 nm on M1 to M3, at any edge length, over
+each level's whole GDS. It measures only that floor, not the kit's larger spacings for short edges, and no other
+layer or rule.
 
 ## Test command
 
@@ -137,7 +154,8 @@ and gcc (`make model`, outside CI).
 mutant check on the top (on one core: 2,233 s alone with `-j 1`, 37 minutes for all of `.ci/run`; since one CI run at six cores stopped when a bench run
 failed to start with "Text file busy"), the flow through global placement of `rob_slice`, `signoff run --early` on
 the placed slice and on the top's synthesized netlist, and the floorplan and scan check on the placed slice, which
-must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
+must also fail on a damaged copy, and the metal spacing check on a written layout with one gap under 18 nm on each
+of M1 to M3 (`make check-spacing-bad`). It ends with a line `ci: N passed, N failed`.
 
 ## Building
 
@@ -148,11 +166,12 @@ must also fail on a damaged copy. It ends with a line `ci: N passed, N failed`.
 | `make rob_slice-abstract` | slice LEF and one Liberty view per corner from the routed slice, each in its own session |
 | `make rob_slice-abstract-cts` | the same views from the slice after its clock tree, which the top is built against |
 | `make tinsnips_rob-repair` | the top on the slice's views, placed, stitched and repaired |
-| `make tinsnips_rob-gds` | the top's clock tree, routing, ECO, final database and GDS, on the routed slice's views |
+| `make tinsnips_rob-gds` | the top's clock tree, routing, ECO, repair of the router's last markers (`flow/lib/clean.tcl`), final database and GDS, on the routed slice's views; `TOP_FINAL_SOURCE=eco` leaves the repair out |
 | `make` | both levels to GDS and their hand-off views (`make handoff`) |
 | `make tinsnips_rob-handoff` | hand-off views of the base revision from the final top, in `build/tinsnips_rob/handoff/`: the LEF, one Liberty view per corner (written without a driving cell, so the arcs carry the insertion delay from the clock pins), one self-contained SDC per mode and corner with the port budgets counted from the clock pins (read back and checked against the level's own SDC), and the pin order; the GDS, DEF, netlist and SPEF are the final stage's (`build/tinsnips_rob/final.*`) |
 | `make rob_slice-handoff` | the same views of the slice |
-| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, hand-off views with their SDC check, flat timing, target checks, clock report), the slice's sign-off beside the top's stages (`SLICE_JOBS`, 4 jobs), the first three checks beside the top's sign-off and the last three after it; a sign-off run counts as passed only on SIGNOFF PASS |
+| `make signoff` | both levels' full sign-off runs and the project's own checks (`OWN_CHECKS`: floorplan check, scan shift on the routed netlists, reset simulation on the synthesized ones, hand-off views with their SDC check, metal spacing, flat timing, target checks, clock report), the slice's sign-off beside the top's stages (`SLICE_JOBS`, 4 jobs), the first three checks beside the top's sign-off and the last three after it; a sign-off run counts as passed only on SIGNOFF PASS |
+| `make check-spacing` | metal gaps under 18 nm on M1 to M3 at any edge length, over each level's whole final GDS (`check-spacing-bad` for its bad inputs) |
 | `make clock-report` | insertion delay and skew at the port registers of each routed level, per corner, one session a corner (`clock-report-bad` for its bad inputs) |
 | `make gatesim-scan gatesim-reset` | scan shift and four-state reset simulations, with `gatesim-bad` for their bad inputs |
 | `make check-floorplan` | the floorplan and scan targets on both placed levels |
