@@ -515,12 +515,13 @@ Sign-off figures are marked as such and come from ``signoff run``.
    * - top-24
      - ``tinsnips_rob``
      - synthesis to ECO from an empty build folder, as run top-22; metal spacing check on the ECO's layout; repair
-       stage after the ECO (first run, with the name lookup since mended), not finished to GDS in the session
+       stage after the ECO (first run, with the name lookup since mended), stopped in its router's second pass
      - -59.4 (ECO's extraction)
      - as top-22
      - +14.3 (SS), 0.0 (FF) (ECO's extraction)
      - 0 at global route
-     - 5 metal gaps under 18 nm (M1 to M3); the router's checker 9 markers away from its tile edges, 1,123 at them
+     - 5 metal gaps under 18 nm (M1 to M3); the router's checker 9 markers away from its tile edges, 1,123 at them;
+       the repair's router 2,676 after its first pass over 370 nets
      - 74,392 at global route
      - `Metal gaps, repair stage <top_spacing_repair.rst>`__
 

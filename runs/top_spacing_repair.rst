@@ -26,8 +26,8 @@ Every figure up to the ECO repeats run top-22: global route -58.3 ps with hold -
 router's passes from 45,881 to 237 markers; the ECO's ``setup -59.4 ps, hold -39.7 ps, 162 slew misses``, 1,398
 nets routed again, and after it setup -59.4 ps with hold +14.3 ps (SS) and 0.0 ps (FF) on its own extraction. The
 stages took longer than in run top-22 on this machine: global route 1,642 s (a scratch test shared the cores),
-route 5,781 s, ECO 5,228 s. The slice's layout repeats run slice-7's stage by stage (its router ended with no
-violation).
+route 5,781 s, ECO 5,228 s. The slice's router ended with no violation, and its ECO read run slice-7's figures
+(``setup 38.8 ps, hold 0.9 ps, 0 slew misses``, nothing to repair).
 
 Metal spacing check
 -------------------
@@ -98,9 +98,23 @@ and ``051e423`` mend both; the mended lookup finds ``u_drain_out/return_join_012
 ``u_drain_arb/_01647_`` in a session on the ECO's database. The run went on with the other eight markers:
 370 nets routed again, 11 named in markers and 359 near them.
 
-ROUND1
+The router's first pass over those nets ended with 2,676 violations of its own count after 16.7 minutes at a peak
+of 30.2 GB (the ECO's first pass on 1,398 nets ended with 5,532), and its second pass was under way at
+2,533 violations after 10% of it when the session's landing time came. The run was stopped there with the
+session: it saved no database, and whether the router clears the drain corner is not known. The ECO's router
+went from 5,532 to 1,034 violations in its first twelve passes over about 50 minutes, so a round of this stage is
+likely to take as long.
 
 Not run
 -------
 
-NOTRUN
+* The committed stage (commit ``051e423``) has not run on the top, so no GDS of the top with it exists yet, and the
+  metal spacing check, sign-off's routing, drc (with the default draw or ``--seed 1``) and lvs, and the main part of
+  sign-off have not judged one. The make target ``tinsnips_rob-gds`` reruns the stage, since its script changed.
+* No sign-off run was made in this session. The README's sign-off figures of the top stay those of runs top-22 and
+  top-23, whose layout the ECO here repeats.
+* The hand-off views were not written again.
+* The stage's tile-edge rule can hide a real marker that lies within 50 nm of a tile edge, as the M2 gap may; the
+  stage has no other way to tell the checker's false markers from real ones, so the GDS check judges its result.
+* CI (``.ci/run`` on a clean clone, empty HOME) passed on commit ``985c964``, 9 of 9 with the metal spacing check's
+  bad inputs; the two later commits change only ``flow/lib/clean.tcl``, which CI does not run.
