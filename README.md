@@ -27,7 +27,8 @@ because it is to be made from a signed-off base. It stands in `signoff/pending` 
 Runs slice-7 and top-22 (`runs/top_rebuild.rst`) rebuilt both levels from an empty build folder with `make`.
 Run top-23 (`runs/top_pin_order_eco_tries.rst`) wrote the hand-off views again with the pin order mended, tried a
 clock and setup ECO on run top-22's routed top twice and stopped both tries in their router's first two passes, and ran
-the sign-off of both levels again, in parts, on run top-22's layout, which the flow builds once more. The top misses
+the sign-off of both levels again, in parts, on run top-22's layout, which the flow up to its ECO builds once more
+(run top-24). The top misses
 setup by 59.4 ps (149 endpoints, inside `u_alloc`), the data slew limit on 3 pins (332.1 ps at most), the port
 register skew limit (91.6 ps at SS against 55.6 ps) and the clock slew limit on 87 pins, and its routing check
 counts 18 markers (5 shorts), 16 of them at the drain corner, where DRC finds 2 M4 spacing markers and LVS 4
@@ -35,7 +36,8 @@ shorts. The project's metal spacing check (`make check-spacing`) finds 5 gaps un
 that layout, at the drain corner and at the routing check's two M3 spacing markers, which sign-off's DRC deck does
 not report (run top-24, `runs/top_spacing_repair.rst`). A stage after the ECO (`flow/lib/clean.tcl`) now routes the
 nets of the router's last markers again; the top has not yet been built to GDS with it at the committed flow, so
-its layout and every figure here remain those of the ECO. Every check has run on this layout, and every other check passes, among them IR drop (1.52%), power
+its layout and every figure here remain those of the ECO. Every sign-off check has run on the ECO's layout, and
+every other check passes, among them IR drop (1.52%), power
 (249.1 mW), the bench, equivalence, the gate-level simulations, and the sign-off record, which holds the top's
 figures. Each miss is a row of `signoff/pending` with its figure.
 
