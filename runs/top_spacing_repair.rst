@@ -99,9 +99,9 @@ and ``051e423`` mend both; the mended lookup finds ``u_drain_out/return_join_012
 370 nets routed again, 11 named in markers and 359 near them.
 
 The router's first pass over those nets ended with 2,676 violations of its own count after 16.7 minutes at a peak
-of 30.2 GB (the ECO's first pass on 1,398 nets ended with 5,532), and its second pass was under way at
-2,533 violations after 10% of it when the session's landing time came. The run was stopped there with the
-session: it saved no database, and whether the router clears the drain corner is not known. The ECO's router
+of 30.2 GB (the ECO's first pass on 1,398 nets ended with 5,532), and its second pass stood at 2,159 violations
+after 30% of it when the run was stopped, to leave the cores to the landing checks before the session's landing
+time. It saved no database, and whether the router clears the drain corner is not known. The ECO's router
 went from 5,532 to 1,034 violations in its first twelve passes over about 50 minutes, so a round of this stage is
 likely to take as long.
 
