@@ -18,25 +18,12 @@
 # alone) is left to sign-off's list. Clock nets are routed again only where a
 # marker names them, so that the tree keeps its wires.
 
-# The checker runs in sessions of their own, in boxes: over the routed slice
-# in one box it took 23.5 GB, and its memory stays taken after it ends, while
-# boxes of 50 by 50 um, one after the other, took 4.6 GB. A session reads the
-# database (CLEAN_CHECK) and checks each box of CLEAN_BOXES (dbu, "x1 y1 x2 y2"
-# with ";" between boxes) into CLEAN_REPORT.N.
-if {[info exists ::env(CLEAN_CHECK)]} {
-  read_db $::env(CLEAN_CHECK)
-  set_thread_count $::env(THREADS)
-  set index 0
-  foreach box [split $::env(CLEAN_BOXES) ";"] {
-    lassign $box x1 y1 x2 y2
-    drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $::env(CLEAN_REPORT).$index
-    incr index
-  }
-  exit
-}
-
-source flow/lib/open.tcl
-open_stage eco
+# The checker and the router run in sessions of their own, since neither
+# gives its memory back when it ends: the router took 31 GB on the top, and
+# the checker over the routed slice in one box 23.5 GB, while boxes of 50 by
+# 50 um, one after the other, took 4.6 GB. This session keeps only the ECO's
+# database, for the names and places of nets and cells, which routing does
+# not change.
 
 set clean_rounds 3
 set clean_reach 1.0
@@ -49,7 +36,100 @@ set clean_check_jobs 2
 if {[file exists flow/$::env(LEVEL)/clean.tcl]} {
   source flow/$::env(LEVEL)/clean.tcl
 }
-set_thread_count $::env(THREADS)
+
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# An object by the name that the checker prints, which escapes brackets: the
+# database holds some names with the escapes (hierarchical ones) and some
+# without (the top's own buses)
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {\\ {}} $name]]
+  }
+  return $found
+}
+
+# A checker session reads the database (CLEAN_CHECK) and checks each box of
+# CLEAN_BOXES (dbu, "x1 y1 x2 y2" with ";" between boxes) into CLEAN_REPORT.N.
+if {[info exists ::env(CLEAN_CHECK)]} {
+  read_db $::env(CLEAN_CHECK)
+  set_thread_count $::env(THREADS)
+  set index 0
+  foreach box [split $::env(CLEAN_BOXES) ";"] {
+    lassign $box x1 y1 x2 y2
+    drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $::env(CLEAN_REPORT).$index
+    incr index
+  }
+  exit
+}
+
+# A router session reads a routed database (CLEAN_ROUTE) with the stages'
+# libraries and constraints, takes away the wires of the nets named in
+# CLEAN_NETS (one a line), routes them again and writes CLEAN_OUT. Its log is
+# CLEAN_LOG, where a pin whose access the router reports lost (DRT-1231) is
+# read back; that cell's nets lose their wires before the next try.
+source flow/lib/open.tcl
+if {[info exists ::env(CLEAN_ROUTE)]} {
+  read_libraries {slow fast}
+  read_db $::env(CLEAN_ROUTE)
+  set ::clock_tree_built 1
+  read_constraints
+  set_dont_use $dont_use_cells
+  set block [ord::get_db_block]
+  set channel [open $::env(CLEAN_NETS)]
+  set names [split [string trimright [read $channel] \n] \n]
+  close $channel
+  global_route -start_incremental
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clean: no net $name in $::env(CLEAN_ROUTE)"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "clean: $destroyed of [llength $names] nets lose their wires"
+  global_route -end_incremental {*}$clean_global_route_args
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(CLEAN_OUT).drc.rpt \
+                   -droute_end_iter $clean_end_iterations -verbose 1} message]} {
+      break
+    }
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error "clean: detailed route failed: $message"
+    }
+    set channel [open $::env(CLEAN_LOG)]
+    set text [read $channel]
+    close $channel
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst [find_named Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "clean: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[signal_net $net] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "clean: wires of [$net getName] destroyed for $pin"
+        }
+      }
+    }
+  }
+  check_placement -verbose
+  global_connect
+  write_db $::env(CLEAN_OUT)
+  exit
+}
+
+open_stage eco
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -78,24 +158,8 @@ proc read_markers {report} {
   return $markers
 }
 
-proc signal_net {net} {
-  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
-}
-
 proc is_clock {net} {
   return [expr {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]}]
-}
-
-# An object by the name that the checker prints, which escapes brackets: the
-# database holds some names with the escapes (hierarchical ones) and some
-# without (the top's own buses)
-proc find_named {kind name} {
-  global block
-  set found [$block find$kind $name]
-  if {$found eq "NULL"} {
-    set found [$block find$kind [string map {\\ {}} $name]]
-  }
-  return $found
 }
 
 # Signal nets of one marker's sources, by name
@@ -298,50 +362,40 @@ for {set round 1} {$round <= $clean_rounds && [llength $markers]} {incr round} {
     }
   }
 
-  global_route -start_incremental
-  set destroyed 0
-  dict for {name why} $chosen {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
   set own_count [llength [lsearch -all [dict values $chosen] marker]]
-  puts "clean: round $round: $destroyed nets routed again, $own_count named in markers, [expr {[dict size $chosen] - $own_count}] near them; $unreachable markers without a signal net"
-  global_route -end_incremental {*}$clean_global_route_args
-  # A pin whose access the router reports lost (DRT-1231) is read back from
-  # the stage's log, and its cell's nets lose their wires before the next try
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/reports/clean_route_$round.rpt \
-                   -droute_end_iter $clean_end_iterations -verbose 1} message]} {
-      break
-    }
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-      error "clean: detailed route failed: $message"
-    }
-    set channel [open $build/logs/$::env(LEVEL)-clean.log]
-    set text [read $channel]
-    close $channel
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set inst [find_named Inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "clean: no instance for $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[signal_net $net] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "clean: wires of [$net getName] destroyed for $pin"
-        }
-      }
+  puts "clean: round $round: [dict size $chosen] nets to route again, $own_count named in markers, [expr {[dict size $chosen] - $own_count}] near them; $unreachable markers without a signal net"
+  set source [expr {$round == 1 ? "$build/eco.odb" : "$build/clean_[expr {$round - 1}].odb"}]
+  set nets $build/reports/clean_nets_$round.txt
+  set channel [open $nets w]
+  puts $channel [join [dict keys $chosen] \n]
+  close $channel
+  set log $build/logs/clean_route_$round.log
+  file delete $build/clean_$round.odb
+  set failed [catch {exec env CLEAN_ROUTE=$source CLEAN_NETS=$nets CLEAN_OUT=$build/clean_$round.odb CLEAN_LOG=$log \
+                       openroad -no_init -exit -threads $::env(THREADS) flow/lib/clean.tcl > $log 2>@1} message]
+  # The router session's own lines and its passes' counts
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^clean:|DRT-0199|DRT-0195|DRT-1231|^\[ERROR|^Error} $line]} {
+      puts $line
     }
   }
-  write_db $build/clean_$round.odb
+  close $channel
+  if {$failed || ![file exists $build/clean_$round.odb]} {
+    error "clean: the router's session of round $round failed ($message), see $log"
+  }
+  if {$round > 1} {
+    file delete $source
+  }
   set markers [check $build/clean_$round.odb $round]
-  file delete $build/clean_$round.odb
+  set last $round
   puts "clean: round $round: [llength $markers] markers left[expr {[llength $markers] ? ": [describe $markers]" : ""}]; $edge_markers at tile edges"
 }
 
-check_placement -verbose
-save_stage clean
+# The last round's database is the stage's; with no round, the ECO's
+if {[info exists last]} {
+  file rename -force $build/clean_$last.odb $build/clean.odb
+} else {
+  check_placement -verbose
+  save_stage clean
+}
