@@ -2,8 +2,13 @@
 
 source flow/lib/open.tcl
 # The routed database that the final stage reads: the ECO's, or the stage
-# that make names after it (FINAL_SOURCE)
-open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
+# that make names after it (FINAL_SOURCE), which holds the clock tree as well:
+# it is read at SS and FF with propagated clocks, as the ECO's would be
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]
+if {$source ni $stages_with_tree} {
+  lappend stages_with_tree $source
+}
+open_stage $source
 
 write_db $build/final.odb
 write_def $build/final.def
