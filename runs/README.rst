@@ -514,14 +514,26 @@ Sign-off figures are marked as such and come from ``signoff run``.
      - `Metal gaps, repair stage <top_spacing_repair.rst>`__
    * - top-24
      - ``tinsnips_rob``
-     - synthesis to ECO from an empty build folder, as run top-22; metal spacing check on the ECO's layout; repair
-       stage after the ECO (first run, with the name lookup since mended), stopped in its router's second pass
+     - synthesis to ECO from an empty build folder, as run top-22; metal spacing check on the ECO's layout; a first
+       run of the repair stage, stopped in its router's second pass
      - -59.4 (ECO's extraction)
      - as top-22
      - +14.3 (SS), 0.0 (FF) (ECO's extraction)
      - 0 at global route
      - 5 metal gaps under 18 nm (M1 to M3); the router's checker 9 markers away from its tile edges, 1,123 at them;
        the repair's router 2,676 after its first pass over 370 nets
+     - 74,392 at global route
+     - `Metal gaps, repair stage <top_spacing_repair.rst>`__
+   * - top-25
+     - ``tinsnips_rob``
+     - repair stage after the ECO (one round, 456 nets), final, GDS (``make tinsnips_rob-gds`` at ``236b23e``); metal
+       spacing check; sign-off's routing, drc (default draw and ``--seed 1``) and lvs
+     - -59.4 (final extraction, as the ECO's)
+     - -1,789.1
+     - +14.3 (SS), 0.0 (FF) (final extraction)
+     - 0 at global route
+     - the router's checker 0 markers away from its tile edges; no metal gap under 18 nm; sign-off routing, drc
+       (default draw and ``--seed 1``) and lvs pass
      - 74,392 at global route
      - `Metal gaps, repair stage <top_spacing_repair.rst>`__
 

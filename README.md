@@ -28,16 +28,18 @@ Runs slice-7 and top-22 (`runs/top_rebuild.rst`) rebuilt both levels from an emp
 Run top-23 (`runs/top_pin_order_eco_tries.rst`) wrote the hand-off views again with the pin order mended, tried a
 clock and setup ECO on run top-22's routed top twice and stopped both tries in their router's first two passes, and ran
 the sign-off of both levels again, in parts, on run top-22's layout, which the flow up to its ECO builds once more
-(run top-24). The top misses
+(run top-24). On the ECO's layout the top misses
 setup by 59.4 ps (149 endpoints, inside `u_alloc`), the data slew limit on 3 pins (332.1 ps at most), the port
 register skew limit (91.6 ps at SS against 55.6 ps) and the clock slew limit on 87 pins, and its routing check
-counts 18 markers (5 shorts), 16 of them at the drain corner, where DRC finds 2 M4 spacing markers and LVS 4
-shorts. The project's metal spacing check (`make check-spacing`) finds 5 gaps under the kit's 18 nm on M1 to M3 in
-that layout, at the drain corner and at the routing check's two M3 spacing markers, which sign-off's DRC deck does
-not report (run top-24, `runs/top_spacing_repair.rst`). A stage after the ECO (`flow/lib/clean.tcl`) now routes the
-nets of the router's last markers again; the top has not yet been built to GDS with it at the committed flow, so
-its layout and every figure here remain those of the ECO. Every sign-off check has run on the ECO's layout, and
-every other check passes, among them IR drop (1.52%), power
+counted 18 markers (5 shorts), 16 of them at the drain corner, where DRC found 2 M4 spacing markers and LVS 4
+shorts; the project's metal spacing check (`make check-spacing`) found 5 gaps under the kit's 18 nm on M1 to M3
+there, which sign-off's DRC deck does not report. The repair stage after the ECO (`flow/lib/clean.tcl`, run top-25,
+`runs/top_spacing_repair.rst`) routes the nets of the router's last markers again: one round routed 456 nets, and
+on its layout, which `make` now builds, the metal spacing check finds no gap on either level and sign-off's
+routing check, its DRC (with the default draw of windows and with `--seed 1`, whose windows cover the drain
+corner) and its LVS pass, so their pending rows are gone. Sign-off's other checks have not run on that layout; its cells and all but
+those 456 nets' wires are the ECO's, and the flow's own timing on it is the ECO's (setup -59.4 ps at SS). On the
+ECO's layout every other check passes, among them IR drop (1.52%), power
 (249.1 mW), the bench, equivalence, the gate-level simulations, and the sign-off record, which holds the top's
 figures. Each miss is a row of `signoff/pending` with its figure.
 
@@ -46,7 +48,7 @@ figures. Each miss is a row of `signoff/pending` with its figure.
 Figures come from the runs named in the last column (records in `runs/`), made on the commits that add them.
 Sign-off figures of the slice come from `signoff run signoff/rob_slice.toml -j 4` (run slice-4, repeated to the
 figure by runs slice-5, slice-7 and top-23), and of the top from the four sign-off parts of run top-22, except
-where a row names run top-21. Run top-23's sign-off, in parts on the same layout, repeated every one of the top's
+where a row names run top-21 or run top-25 (routing, DRC and LVS on the repair stage's layout). Run top-23's sign-off, in parts on the same layout, repeated every one of the top's
 figures, and its own checks repeated theirs. Other top timing figures are the flow's own estimates (ideal clocks up to placement, the built
 tree from the tree stage on, global-route parasitics at global route), on the slice's views and on SRAM views that
 exist at the typical corner only.
@@ -71,8 +73,8 @@ exist at the typical corner only.
 | Keep-out | 30 x 30 um south-west, no cells, no M1 to M7 routing | blockages in place, no cell in it | `make check-floorplan` in run top-22 |
 | Static IR drop | 1% slice, 2% top | 0.51% slice; top 1.52% with the M7 straps at 5.4 um | run slice-7, run top-22, sign-off |
 | Power | | 43.5 mW slice, 249.1 mW top | run slice-7, run top-22, sign-off |
-| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass; top: the router's own count 237 after route and 905 after the ECO; sign-off's routing check 18 markers in 9 rules (5 shorts), 16 at the drain corner (run top-22); DRC 2 markers (M4 spacing) and LVS 4 shorts, all at the drain corner | run slice-7, sign-off; run top-22, sign-off |
-| Metal gaps under 18 nm, M1 to M3, whole GDS | none (the kit's minimum spacing) | slice: none; top: 5 (M1 17 nm, M2 8 nm, M3 14, 15 and 3 nm), on the ECO's layout | run slice-8, run top-24, `make check-spacing` |
+| DRC, LVS, routing | sign-off | slice: DRC, LVS and routing pass; top after the repair stage: routing, DRC (default draw and `--seed 1`) and LVS pass; on the ECO's layout (run top-22): routing 18 markers in 9 rules (5 shorts), 16 at the drain corner, DRC 2 markers (M4 spacing) and LVS 4 shorts, all at the drain corner | run slice-7, sign-off; run top-25, sign-off; run top-22, sign-off |
+| Metal gaps under 18 nm, M1 to M3, whole GDS | none (the kit's minimum spacing) | slice: none; top after the repair stage: none; on the ECO's layout: 5 (M1 17 nm, M2 8 nm, M3 14, 15 and 3 nm) | run slice-8, run top-25, run top-24, `make check-spacing` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | built for both levels; each of the 12 SDCs times the port paths as its level's own SDC does, within 0.1 ps; the pin order has one block per edge, numbered from 1 along it (top: 557 west, 520 east, 111 north) | runs top-22 and top-23, `make handoff` |
 | Change order revision | both revisions pass sign-off | not built | |
 
@@ -86,7 +88,8 @@ Closed:
   Coverage runs in CI at both levels.
 * Both levels go through the flow to GDS from an empty build folder with `make` (run top-22): synthesis, floorplan,
   grid, scan flops and stitched chains, placement and repair, clock tree, useful skew and hold repair, global and
-  detailed route, an ECO on the level's own extraction, fill and GDS. At a fixed thread count the flow repeats
+  detailed route, an ECO on the level's own extraction, at the top a repair of the router's last markers (run
+  top-25), fill and GDS. At a fixed thread count the flow repeats
   itself: run top-22 matched run top-21 at every stage up to routing.
 * The slice's full sign-off ends SIGNOFF PASS (runs slice-4 and slice-7).
 * The top's clock tree is designed rather than stock: large clock gates split per register cluster, a root buffer
@@ -117,15 +120,15 @@ Open:
   clock pin over 70 ps at SS on the ECO's extraction before routing, but were stopped with the rest of the tries.
 * The top's data slew: 3 pins in `u_comp_in` over 320 ps at SS. The ECO's 3% margin did not remove them: the
   worst is on a net that the ECO read under its margin, an `SDFHx1` output driving an inverter 83 um away.
-* The top's routing: 18 markers (5 shorts), 16 of them among `u_drain_out`'s nets at the drain corner, with the
-  2 DRC markers, 4 LVS shorts and 3 of the 5 metal gaps under 18 nm there (runs top-22 and top-24), where run top-21 had none, and one at the output queue's
-  return inputs, where run top-21 had 11 with its DRC marker and LVS shorts. The ECO's router ends with its hold buffers
-  in the completion input's pin strip (180 of its 905 markers), so hold there is to be mended before routing.
-  The repair stage after the ECO (`flow/lib/clean.tcl`) routes the nets of the router's checker's markers again.
-  Its checker reads the markers along its own tile edges as false and leaves them, and one of the 5 gaps (the M2
-  gap at the drain corner) lies 21 nm from such an edge, so the GDS check, not the stage, judges its result. Its
-  first run on the top (run top-24, with a name lookup since mended) is recorded in `runs/top_spacing_repair.rst`;
-  the committed stage has not yet run on the top.
+* The top's routing, DRC and LVS: on the ECO's layout, 18 routing markers (5 shorts), 16 of them among
+  `u_drain_out`'s nets at the drain corner with the 2 DRC markers, 4 LVS shorts and 3 of the 5 metal gaps under
+  18 nm, and the other two at the output queue's return inputs and in `u_drain_arb` (runs top-22 and top-24). The
+  repair stage after the ECO (`flow/lib/clean.tcl`) routes the nets of the router's checker's markers again; on its
+  layout (run top-25) the routing check, DRC (both draws) and LVS pass and the spacing check finds no gap, so
+  this item is closed for that layout. The stage reads
+  the checker's markers along its own tile edges as false and leaves them, so the GDS check and sign-off, not the
+  stage, judge its result. The ECO's router ends with its hold buffers in the completion input's pin strip (180 of
+  its 905 markers), so hold there is to be mended before routing.
 * `make signoff` as one command last ran end to end in run top-21. The sign-off of runs top-22 and top-23 ran in
   parts, by hand, to fit the time: one `make signoff` runs the slice's sign-off and then the top's whole run one
   after the other. In run top-22, run side by side, LVS and one routing tile were killed for memory, and both
