@@ -137,13 +137,30 @@ Sign-off, each part with its own ``--out`` (routing at one job, drc with the def
 The drain corner's markers and gaps, and the two M3 spacing markers elsewhere, are gone from every check that
 judged them before.
 
+Sign-off's timing checks on the same layout (``--only parasitics,slack,electrical,clocks,corners -j 4``, into
+``build/signoff/top-timing``, started once lvs had ended), each as on the ECO's layout (run top-22):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 2124 s
+           fail slew/func/SS: 3 pins over; worst u_comp_in/_09962_/A 0.3321 ns (at most 0.32), ...
+           fail slew/shift/SS: 3 pins over; worst u_comp_in/_09962_/A 0.3321 ns (at most 0.32), ...
+   PASS  parasitics   3 of 3 items passed, 2128 s
+   OPEN  slack        41 of 42 items passed, 2129 s
+           fail setup/func/SS: -0.059438 ns (at least 0), u_alloc/tag_room[12]$_SDFFE_PN0P_/QN to
+           u_alloc/tag_room[131]$_SDFFE_PN0P_/D; 149 of 29220 endpoints miss, by 1.885 ns in all
+   PASS  corners      11 of 11 items passed, 2129 s
+
+The clocks check had not ended after 49 minutes (its audit at func SS had run 13 of them) and was stopped to land
+the results, so it has not judged this layout.
+
 Not run
 -------
 
-* The main part of sign-off (every check but routing, drc and lvs) has not run on run top-25's layout; its figures
-  in the README and ``signoff/pending`` are those of run top-22's layout (the ECO's), with which the repair stage's
-  layout shares every cell and every net's wires but those of 456 nets. The flow's own timing on the final
-  extraction is unchanged (above).
+* Of the main part of sign-off only parasitics, slack, electrical and corners ran on run top-25's layout (clocks
+  was stopped, as above); every other check's figures in the README and ``signoff/pending`` are those of run top-22's
+  layout (the ECO's), with which the repair stage's layout shares every cell and every net's wires but those of
+  456 nets.
 * The hand-off views and the project's other checks (flat timing, targets, clock report) were not written or run
   again on this layout.
 * The stage's tile-edge rule can hide a real marker that lies within 50 nm of a tile edge; the stage has no other

@@ -37,8 +37,9 @@ there, which sign-off's DRC deck does not report. The repair stage after the ECO
 `runs/top_spacing_repair.rst`) routes the nets of the router's last markers again: one round routed 456 nets, and
 on its layout, which `make` now builds, the metal spacing check finds no gap on either level and sign-off's
 routing check, its DRC (with the default draw of windows and with `--seed 1`, whose windows cover the drain
-corner) and its LVS pass, so their pending rows are gone. Sign-off's other checks have not run on that layout; its cells and all but
-those 456 nets' wires are the ECO's, and the flow's own timing on it is the ECO's (setup -59.4 ps at SS). On the
+corner) and its LVS pass, so their pending rows are gone. On that layout sign-off's slack, electrical, parasitics and corners checks
+read what they read on the ECO's (setup -59.4 ps, 149 endpoints; the same 3 slew pins); its other checks have not
+run on it, and its cells and all but those 456 nets' wires are the ECO's. On the
 ECO's layout every other check passes, among them IR drop (1.52%), power
 (249.1 mW), the bench, equivalence, the gate-level simulations, and the sign-off record, which holds the top's
 figures. Each miss is a row of `signoff/pending` with its figure.
